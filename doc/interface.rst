@@ -1,0 +1,555 @@
+Bosham-BAS interface
+====================
+
+Bosham-BAS is seen from outside through five interfaces: the receive lanes,
+the user list, the block-ack stream, the register port and the test pins.
+This document gives what is visible at each of them, fully enough to build a
+testbench from. ``L`` is the number of lanes, the parameter ``LANES``
+(6 to 10, 8 in this revision).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 820 MHz (850 MHz after the timing ECO)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, synchronous to ``core_clk``; also ARESETn of the three streams
+   * - ``reg_clk``
+     - in
+     - 1
+     - Register port clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - Register port reset, active low, synchronous to ``reg_clk``
+   * - ``lane_tvalid``
+     - in
+     - L
+     - Lane ``l`` beat valid (bit ``l``)
+   * - ``lane_tready``
+     - out
+     - L
+     - Lane ``l`` beat accepted when high together with ``lane_tvalid[l]``
+   * - ``lane_tdata``
+     - in
+     - 32L
+     - Lane ``l`` data in bits ``32l+31:32l``; byte 0 of the beat in bits ``32l+7:32l``
+   * - ``lane_tkeep``
+     - in
+     - 4L
+     - Lane ``l`` byte enables in bits ``4l+3:4l``
+   * - ``lane_tlast``
+     - in
+     - L
+     - Last beat of the lane's PSDU
+   * - ``ul_valid``
+     - in
+     - 1
+     - User-list beat valid
+   * - ``ul_ready``
+     - out
+     - 1
+     - User-list beat accepted when high together with ``ul_valid``
+   * - ``ul_lane``
+     - in
+     - 4
+     - Lane of the station
+   * - ``ul_aid``
+     - in
+     - 11
+     - AID of the station, copied into its Per AID TID Info field
+   * - ``ul_station``
+     - in
+     - 8
+     - Station index, the row of the station/TID map
+   * - ``ul_ta``
+     - in
+     - 48
+     - MAC address of the station; byte 0 (first on air) in bits 7:0
+   * - ``ul_last``
+     - in
+     - 1
+     - Final beat of the PPDU's user list
+   * - ``ba_tvalid``
+     - out
+     - 1
+     - Block-ack beat valid
+   * - ``ba_tready``
+     - in
+     - 1
+     - Block-ack beat accepted when high together with ``ba_tvalid``
+   * - ``ba_tdata``
+     - out
+     - 64
+     - Block-ack data; byte ``k`` of the beat in bits ``8k+7:8k``
+   * - ``ba_tkeep``
+     - out
+     - 8
+     - Byte enables, always a run of ones from bit 0
+   * - ``ba_tlast``
+     - out
+     - 1
+     - Last beat of the frame
+   * - ``reg_req``
+     - in
+     - 1
+     - Access request, four-phase handshake on ``reg_clk``
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - Register number (one 32-bit register per number)
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - Access done; read data valid while high
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; low in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs; chain 15 is the ``reg_clk`` chain
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs
+
+Every stream follows AXI4-Stream: a beat transfers on a rising edge of
+``core_clk`` where valid and ready are both high, and valid, once high, stays
+high with stable data until the beat transfers.
+
+Resets and readiness
+--------------------
+
+``core_rst_n`` resets the core and is also the ARESETn of the three streams,
+so the receive front end, the user-list source and the transmit framer reset
+with it, and every stream starts again at a packet boundary. While it is low,
+and for 256 cycles after it rises while the core clears its tables,
+``lane_tready``, ``ul_ready`` and ``ba_tvalid`` are low. The core is then
+*ready*, which ``STATUS.core_ready`` shows. A core reset ends every session,
+clears every counter, the AP address and the duration, and forgets every
+user list.
+
+``reg_rst_n`` resets the register port alone. While it is low ``reg_ack`` is
+low and the core keeps receiving and sending block acks. The register host is
+reset together with ``reg_rst_n`` and holds ``reg_req`` low until the reset
+ends, as the stream neighbours do with ``core_rst_n``, so a request seen after
+a register-port reset is always a new one.
+
+A register access that needs the core and arrives while the core is in reset
+or clearing waits, without ``reg_ack``, and runs once the core is ready. A
+command that the core had already run when a core reset hit it is lost with
+all other core state; if its request is still held it runs again on the
+cleared state, so it takes effect exactly once. A command that is in flight
+when ``reg_rst_n`` falls is completed by the core; its acknowledge is dropped,
+and the next request waits until that hand-shake has closed inside the block.
+
+Receive lanes
+-------------
+
+Each lane carries one PSDU of an uplink trigger-based PPDU, an A-MPDU, from
+its first beat to ``tlast``. Only lanes that the PPDU's user list names carry
+a PSDU; a lane that the list does not name carries nothing in that PPDU. A
+listed lane that decoded nothing sends one beat with ``tkeep`` all zero and
+``tlast`` high.
+
+A lane holds ``lane_tready`` low at the first beat of a PPDU until its user
+list entry for that PPDU is present, and while a pending command holds off
+PPDUs that have not started (see *Commands*). It also holds it low while its
+record queue is full.
+
+A-MPDU subframe
+~~~~~~~~~~~~~~~
+
+Every subframe starts on a beat boundary with a 4-byte delimiter, followed by
+an MPDU of ``length`` bytes, followed by 0 to 3 pad bytes up to the next beat
+boundary. The delimiter fields are, with ``f = byte0 | byte1 << 8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Position
+     - Meaning
+   * - EOF
+     - ``f[0]``
+     - End of frame
+   * - reserved
+     - ``f[1]``
+     - Ignored
+   * - length
+     - ``f[15:2]``
+     - MPDU length in bytes, FCS included
+   * - CRC
+     - byte 2
+     - CRC-8 of ``f``, below
+   * - signature
+     - byte 3
+     - 0x4E
+
+The CRC-8 uses the generator x^8 + x^2 + x + 1 on the 16 bits of ``f`` from
+``f[0]`` to ``f[15]``. In Python::
+
+    c = 0xFF
+    for i in range(16):
+        feedback = ((c >> 7) & 1) ^ ((f >> i) & 1)
+        c = (c << 1) & 0xFF
+        if feedback:
+            c ^= 0x07
+    crc = c ^ 0xFF
+
+A delimiter is valid when its signature and CRC match. The lane reads a
+delimiter where one is expected:
+
+- A valid delimiter with EOF set and length 0 is EOF padding: the lane is
+  *done* with the PPDU. Every later beat up to ``tlast`` is accepted and
+  dropped.
+- A valid delimiter with EOF clear and length 0 is a null delimiter: it is
+  skipped.
+- A valid delimiter with length 1 or more starts an MPDU, whatever its EOF
+  bit.
+- An invalid delimiter counts one delimiter error. The lane then hunts: it
+  tries every following beat as a delimiter, counting no further error, until
+  a valid one comes or the PSDU ends.
+- A beat with fewer than four bytes kept (``tkeep`` of 0x0, 0x1, 0x3 or 0x7)
+  where a delimiter is expected is pad octets, not a delimiter error. Such a
+  beat only comes with ``tlast``.
+
+A lane is done at its first EOF padding delimiter, or at ``tlast`` if none
+comes first. When ``tlast`` cuts an MPDU short, that MPDU counts as an FCS
+error.
+
+MPDU checks
+~~~~~~~~~~~
+
+Offsets are bytes from the start of the MPDU. The frame control ``FC`` is at
+0, the transmitter address ``A2`` at 10 to 15 and the sequence control at 22.
+The QoS control is at 24, or at 30 when ``FC`` has both To DS and From DS set
+(a fourth address is present). The sequence number ``SN`` is bits 15:4 of the
+sequence control, and the TID is bits 3:0 of the QoS control.
+
+The FCS is the IEEE 802.3 CRC-32 (reflected generator 0xEDB88320, start
+0xFFFFFFFF) over all bytes of the MPDU, FCS included; the FCS is good when
+the register ends at the residue 0xDEBB20E3. Each MPDU gets one verdict, the
+first of these that holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Condition
+     - Counted in
+   * - FCS error
+     - FCS bad, or MPDU cut short by ``tlast``
+     - ``LANE_FCS_ERRORS``
+   * - not QoS data
+     - protocol version not 0, type not data (``FC[3:2] != 2``), subtype bit 3
+       (``FC[7]``) clear, or the MPDU shorter than its header plus FCS
+     - none beyond ``LANE_MPDUS``
+   * - address mismatch
+     - ``A2`` differs from the lane's ``ul_ta``
+     - ``LANE_TA_MISMATCHES``
+   * - no session
+     - TID 8 to 15, or the station/TID map has no session for (``ul_station``, TID)
+     - ``NO_SESSION_UPDATES``
+   * - update
+     - otherwise
+     - a record to the session's bank
+
+Every MPDU with a valid delimiter of length 1 or more counts in
+``LANE_MPDUS``, whatever its verdict. Only an update takes a bank slot.
+
+User list
+---------
+
+The user list of a PPDU is one beat per station, each naming its lane, with
+``ul_last`` on the final beat. A list with one station is a single beat with
+``ul_last`` high. Each lane appears at most once in a list; a beat whose
+``ul_lane`` is ``L`` or more is dropped. The block holds two lists, so the next
+PPDU's list can arrive while the current one is in use; ``ul_ready`` is low
+while both are held. A list is held until its frame has been sent and every
+listed lane has reached ``tlast``.
+
+PPDUs are served in the order of their lists. A lane takes part in the PPDUs
+that list it, in that order, and may already be in PPDU N+1 while another
+lane is still in PPDU N.
+
+Sessions and the scoreboard
+---------------------------
+
+There are 256 block-ack sessions, numbered ``{bank[1:0], row[5:0]}``. Each
+holds a window start ``WinStart`` (12 bits), a window size ``W`` (1 to 256), a
+TID and a 256-bit bitmap, in which bit ``k`` records sequence number
+``WinStart + k`` modulo 4096. A (station, TID) pair maps to at most one
+session.
+
+An update with sequence number ``SN`` computes ``d = (SN - WinStart) mod 4096``
+and then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Effect
+   * - ``d < W``
+     - bit ``d`` is set
+   * - ``W <= d < 2048``
+     - the window slides by ``s = d - W + 1``: ``WinStart`` becomes
+       ``SN - W + 1``, every bit ``k`` moves to ``k - s`` (bits below 0 are
+       lost, new bits are clear), and bit ``W - 1`` is set
+   * - ``d >= 2048``
+     - nothing changes; counted in ``BEHIND_WINDOW_UPDATES``
+
+For example, with ``WinStart`` 4000 and ``W`` 256, ``SN`` 1952 gives ``d`` =
+2048 and changes nothing, while ``SN`` 4001 sets bit 1. Bits at ``W`` and
+above are always clear. Each bank completes one update every three cycles at
+most.
+
+Block-ack stream
+----------------
+
+For every PPDU the block sends one frame. It is a Multi-STA BlockAck frame if
+at least one record of the PPDU went to a bank (an old MPDU, ``d >= 2048``,
+counts), and otherwise a null frame: one beat with ``tkeep`` all zero and
+``tlast`` high, sent once every listed lane is done and its last verdict has
+been given. The null frame's ``tdata`` is zero.
+
+The frame holds these bytes, multi-byte fields least significant byte first.
+The transmit framer appends the FCS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 1
+     - Frame Control
+     - 0x0094 (control, BlockAck)
+   * - 2 to 3
+     - Duration
+     - ``DURATION[15:0]``
+   * - 4 to 9
+     - RA
+     - broadcast, FF:FF:FF:FF:FF:FF
+   * - 10 to 15
+     - TA
+     - AP address, byte 0 from ``AP_ADDR_LO[7:0]``
+   * - 16 to 17
+     - BA Control
+     - 0x0016 (Multi-STA BlockAck, ack policy 0)
+   * - 18 on
+     - one entry per session updated in the PPDU
+     - below
+
+An entry is a Per AID TID Info field, a Starting Sequence Control field and
+the bitmap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 1
+     - Per AID TID Info
+     - ``AID[10:0]`` of the station's ``ul_aid``, bit 11 (Ack Type) 0, bits
+       15:12 the TID
+   * - 2 to 3
+     - Starting Sequence Control
+     - bits 15:4 ``WinStart`` after the PPDU's last update, bits 3:0 the
+       Fragment Number code: 0 for ``W <= 64``, 4 for ``W > 64``
+   * - 4 on
+     - Bitmap
+     - 8 bytes for ``W <= 64`` and 32 bytes for ``W > 64``; byte ``j`` holds
+       bits ``8j+7:8j``, bit ``8j+i`` in bit ``i``
+
+So an entry is 12 bytes at ``W <= 64`` and 36 bytes above. Eight sessions of
+``W`` = 256 make a frame of 18 + 8 x 36 = 306 bytes in 39 beats. Every beat
+but the last has ``tkeep`` 0xFF.
+
+Each session updated in the PPDU appears exactly once. The order of the
+entries is free: the block sends a station's entries once that station's last
+record has retired, so a busy bank delays only its own stations. The header
+may leave before the last lane is done, and ``ba_tvalid`` may fall between
+beats of a frame while the block waits for a lane. Frames follow the order of
+the PPDUs.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted from the clock edge that accepts the final beat of the
+PPDU's last MPDU, on the latest lane to be done, to the edge that accepts
+``ba_tlast``, with ``ba_tready`` held high and no register access. It is at
+most 64 cycles without contention, which means that no bank is offered more
+than one record every three cycles. Under contention the lanes are
+back-pressured, and the latency grows by about three cycles for each record
+still queued at a bank when the last MPDU ends. With ``ba_tready`` high the
+stream sends one beat per cycle once the entry data is ready.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``. The host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is
+high. The host then drops ``reg_req``, and the block drops ``reg_ack`` on a
+later edge. A new request may be raised once ``reg_ack`` is low. ``STATUS``
+and ``ID`` are answered in the ``reg_clk`` domain; every other access crosses
+to the core and waits for it.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 8 58
+
+   * - Number
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ``STATUS``
+     - R
+     - bit 0 ``core_ready``; other bits 0. Always readable
+   * - 0x01
+     - ``ID``
+     - R
+     - bits 7:0 ``LANES``, bits 31:16 0xBA5B
+   * - 0x04
+     - ``AP_ADDR_LO``
+     - RW, command
+     - AP address bytes 0 to 3 (byte 0 in bits 7:0)
+   * - 0x05
+     - ``AP_ADDR_HI``
+     - RW, command
+     - AP address bytes 4 and 5 in bits 15:0
+   * - 0x06
+     - ``DURATION``
+     - RW, command
+     - Duration field of the frame in bits 15:0
+   * - 0x08
+     - ``SESSION_PARAM``
+     - RW
+     - bits 11:0 start sequence number, bits 23:16 ``W - 1``
+   * - 0x09
+     - ``SESSION_CMD``
+     - W, command
+     - bits 7:0 session, bits 15:8 station, bits 19:16 TID (0 to 7), bits
+       25:24 operation: 1 setup, 2 teardown; reads 0
+   * - 0x20
+     - ``NO_SESSION_UPDATES``
+     - R
+     - MPDUs whose station and TID had no session
+   * - 0x21
+     - ``BEHIND_WINDOW_UPDATES``
+     - R
+     - Updates with ``d >= 2048``
+   * - 0x22
+     - ``PPDUS``
+     - R
+     - User lists received (counted at ``ul_last``)
+   * - 0x23
+     - ``FRAMES_SENT``
+     - R
+     - Multi-STA BlockAck frames sent, null frames not included
+   * - 0x40 + 4l
+     - ``LANE_MPDUS[l]``
+     - R
+     - MPDUs on lane ``l``
+   * - 0x41 + 4l
+     - ``LANE_DELIMITER_ERRORS[l]``
+     - R
+     - Delimiter errors on lane ``l``
+   * - 0x42 + 4l
+     - ``LANE_FCS_ERRORS[l]``
+     - R
+     - FCS errors on lane ``l``
+   * - 0x43 + 4l
+     - ``LANE_TA_MISMATCHES[l]``
+     - R
+     - Address mismatches on lane ``l``
+
+Every other number reads 0 and ignores writes, with an acknowledge. Every
+register and counter is 0 after a core reset (``STATUS`` and ``ID`` aside).
+Counters are 32 bits wide and wrap; software cannot write them.
+
+Commands
+~~~~~~~~
+
+Writes to ``AP_ADDR_LO``, ``AP_ADDR_HI``, ``DURATION`` and ``SESSION_CMD`` are
+commands: they change what a frame holds, so they run only between PPDUs.
+While a command is pending, a PPDU of which no lane has accepted a beat is held
+off (its lanes keep ``lane_tready`` low at their first beat), and the command
+runs once every PPDU that had already started has sent its frame. ``reg_ack``
+rises after it has run. A read, or a write of ``SESSION_PARAM``, runs at once.
+
+``SESSION_CMD`` with operation 1 sets up the session: its map entry (station,
+TID) is written with the session number, its ``WinStart`` and ``W`` are taken
+from ``SESSION_PARAM``, its TID is stored, and its bitmap is cleared.
+Operation 2 tears it down: its map entry and its valid state are cleared.
+Other operation codes do nothing. Setting up a (station, TID) pair that
+already has a session replaces its map entry, and the earlier session stays
+valid but unreachable; software should tear a session down before it reuses
+its number or its pair. Session 255 works like the others.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Two lanes' records for one bank in one cycle
+     - Order free between the lanes; round robin over lanes gives each a
+       turn within ``L`` grants. A session's records keep their arrival order.
+   * - A command and a record on one session
+     - Cannot meet: the command runs only when no started PPDU is left, and
+       records belong to PPDUs.
+   * - A counter read in the cycle in which it counts
+     - The read returns the value before that cycle's increment.
+   * - The frame's read of a session row and an update of the same row
+     - Cannot meet: a row is read only after its station's last record of the
+       PPDU has retired, and records of the next PPDU wait until every row of
+       the current PPDU has been read.
+   * - A register access and ``core_rst_n``
+     - The access waits for the core to be ready and then runs once.
+   * - A register access and ``reg_rst_n``
+     - The core finishes any command that it has started; the acknowledge is
+       lost and the host, reset too, starts afresh.
+   * - A user-list beat and a lane's first beat of the same PPDU in one cycle
+     - The lane accepts its first beat in a later cycle, once its entry is held.
+
+Test pins
+---------
+
+In scan shift ``scan_en`` is high and both clock ports carry the 100 MHz
+shift clock. There are 16 chains: 15 on ``core_clk`` and chain 15 on
+``reg_clk``. ``scan_en`` is low in functional mode.
