@@ -11,7 +11,7 @@ RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.jso
 all: place
 
 # Tool-specific rules
--include tools/tools.mk
+-include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
 -include model/murphi/model.mk
 
