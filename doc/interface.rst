@@ -150,13 +150,15 @@ Resets and readiness
 so the receive front end, the user-list source and the transmit framer reset
 with it, and every stream starts again at a packet boundary. While it is low,
 and for 256 cycles after it rises while the core clears its tables,
-``lane_tready``, ``ul_ready`` and ``ba_tvalid`` are low. The core is then
+``lane_tready``, ``ul_ready`` and ``ba_tvalid`` are low (they fall within
+two cycles of ``core_rst_n`` falling, while the neighbours are held in the
+same reset, so no transfer is lost). The core is then
 *ready*, which ``STATUS.core_ready`` shows. A core reset ends every session,
 clears every counter, the AP address and the duration, and forgets every
 user list.
 
 ``reg_rst_n`` resets the register port alone. While it is low ``reg_ack`` is
-low and the core keeps receiving and sending block acks. The register host is
+low (within two cycles of the fall) and the core keeps receiving and sending block acks. The register host is
 reset together with ``reg_rst_n`` and holds ``reg_req`` low until the reset
 ends, as the stream neighbours do with ``core_rst_n``, so a request seen after
 a register-port reset is always a new one.
