@@ -17,3 +17,31 @@ all: place
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Checks
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 8
+CI_STEPS := unit bench-check place eqcheck early floorplan-check
+
+unit:
+	@set -e; scripts=$$(ls tests/unit/run_*.sh 2>/dev/null); \
+	test -n "$$scripts" || { echo "no unit test found"; exit 1; }; \
+	for script in $$scripts; do echo "-- $$script"; bash $$script; done
+
+bench:
+	bash tests/run_bench.sh
+
+bench-check:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_TOP)/place/$(TOP)_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+
+ci:
+	@pass=0; fail=0; for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); else fail=$$((fail+1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0

@@ -1,0 +1,385 @@
+Bosham-BAS specification
+========================
+
+Bosham-BAS is the receive block-ack scoreboard of one radio of a Wi-Fi 7
+access point. After an uplink trigger-based PPDU the receive front end hands
+us one decoded A-MPDU per resource unit, each on its own 32-bit AXI4-Stream
+lane. We split each A-MPDU into MPDUs, check them, and record every good MPDU
+in the scoreboard of its block-ack session. Once every lane of the PPDU is
+done we send one Multi-STA BlockAck frame, built from the scoreboards, to the
+transmit framer. Software sets up and tears down sessions and reads counters
+through a register port on its own clock. The chip has four radios and one
+instance of the block per radio.
+
+What is seen at the pins and registers, with every format and outcome, is in
+*Bosham-BAS interface*. The internal hand-shakes between units are in
+*Bosham-BAS units and their hand-shakes*. This page gives the plan behind
+them: the units, the pipeline, the timing budgets, the floorplan, the clock
+tree, power and the verification plan.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock
+     - 820 MHz (1.2195 ns) in the base revision, 850 MHz (1.1765 ns) after
+       the timing ECO, at SS, 0.63 V, 100 C with 5% OCV; hold also at FF
+   * - Register clock
+     - 200 MHz, asynchronous to the core
+   * - Scan shift
+     - 100 MHz on both clock ports
+   * - Uncertainty
+     - 35 ps setup, 8 ps hold
+   * - Insertion delay of ``core_clk``
+     - at most 350 ps at the slow corner
+   * - SLVT share
+     - at most 32% of cells (about 20% in the base, to leave room for the ECO)
+   * - Outline
+     - a rectangle 1.25 times as tall as wide, 52% starting utilization
+   * - Layers
+     - M1 to M7 for signals, M8 and M9 for power
+   * - Static IR drop
+     - at most 2.5% per rail
+   * - Timing ECO
+     - at most 3% of standard cells touched, no macro or clock-tree cell moved
+   * - Throughput
+     - one update per bank every three cycles, one frame beat per cycle
+   * - Latency
+     - frame sent within 64 cycles of the last MPDU's end, without contention
+
+Port budgets are shares of the 850 MHz period, and the base revision keeps
+the same shares: the lanes get 530 ps (45.05%), the user list 470 ps
+(39.95%) and the block-ack stream 590 ps (50.15%), each for the outside
+logic, with the ready signals at the same share. The register port has 2.0 ns
+in and out of its 5 ns period. Every port is driven by a BUFx4_ASAP7_75t_R
+and loaded with 5 fF.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Drives
+   * - ``core_clk``
+     - 820 MHz, 850 MHz after the ECO
+     - 100 MHz
+     - everything but the register port
+   * - ``reg_clk``
+     - 200 MHz
+     - 100 MHz
+     - the register port only
+
+Both resets are active low and arrive already synchronized to their own clock
+by the SoC's reset controller, so they are timed as ordinary inputs and every
+register uses a synchronous reset. This suits ASAP7, whose scan flops have no
+asynchronous reset. Each unit registers the reset once locally, so that no
+single net fans out to every flop.
+
+A reset of one domain leaves the other working. ``core_rst_n`` is also the
+ARESETn of the three streams, so the receive front end, the user-list source
+and the transmit framer reset with the core, and every stream restarts at a
+packet boundary. After ``core_rst_n`` rises the core spends 256 cycles
+clearing both map copies and every window entry, and only then raises
+``core_ready``. Bitmaps are not cleared here, since a session setup clears its
+own row. ``reg_rst_n`` resets the register port alone. The register host is
+reset together with it, so that any request seen after the reset is new.
+
+Every clock gate's enable includes its unit's local reset and the post-reset
+clear, because a scan flop has no reset pin and a gated flop would otherwise
+keep its value, a scan pattern for example, through a reset.
+
+In ``scan_shift`` both clock ports carry the 100 MHz shift clock, ``scan_en``
+is high, and the chains of the two domains stay apart, so no lockup latch is
+needed.
+
+Units and pipeline
+------------------
+
+Data flows from west to east. Every unit registers its outputs and every port
+is registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Lane de-aggregator (one per lane)
+     - ``bas_lane_rx``
+     - delimiter and CRC-8, header capture, CRC-32 FCS, transmitter check,
+       map lookup, one record per MPDU
+   * - User list
+     - ``bas_user_list``
+     - two list buffers, entries piped to the lanes, PPDU bookkeeping
+   * - Station/TID map
+     - ``bas_map``
+     - two copies of a 256x64 SRAM, session 255 owner register
+   * - Crossbar
+     - ``bas_xbar``
+     - round-robin arbiter and input register per bank
+   * - Bank (four)
+     - ``bas_bank``
+     - 64x28 window SRAM, 64x256 bitmap SRAM, three-cycle update
+   * - Assembler
+     - ``bas_ba_asm``
+     - frame header, entries, byte packer, output skid buffer
+   * - Register port
+     - ``bas_reg_port``
+     - four-phase host hand-shake on ``reg_clk``
+   * - Command engine
+     - ``bas_cmd``
+     - registers, session setup and teardown, the hold-off of PPDUs
+   * - Counters
+     - ``bas_counters``
+     - 32-bit wrapping event counters
+
+The lane has an input skid register at its pins. Since MPDUs start on 4-byte
+boundaries, a delimiter always fills one lane word. After a bad delimiter the
+lane tries every following word. It captures the frame control, the
+transmitter address, the sequence control and the QoS control, and asks the
+map for the session as soon as the QoS field is in, so the lookup is hidden
+behind the payload. The FCS check runs a CRC-32 over every byte with the byte
+enables of the MPDU's last word. Each MPDU leaves one verdict about three
+cycles after its last beat, and only updates enter the lane's four-entry
+record queue.
+
+The map holds one row per station and one byte per TID. The byte is a
+session number ``{bank, row}``, and 0xFF means no session. Session 255 stays
+usable through an owner register that holds its station and TID. The macro
+has no write mask, so a command writes a byte as a read-modify-write of the
+64-bit row, in both copies alike. Copy A serves the first half of the lanes
+and copy B the rest.
+
+The crossbar gives each bank a round-robin arbiter and a one-record input
+register. A lane never has more than one record in flight per bank, so a
+session's records reach their bank in arrival order. A record of the next
+PPDU waits at the head of its lane queue, hidden from the arbiters, until the
+assembler has read every row of the current PPDU. It never enters a bank's
+input register early, because there it would block the current PPDU's records
+and the frame could never finish.
+
+A bank's update takes exactly three cycles and never overlaps the next one.
+On the first edge both SRAMs read the row. In the first cycle the offset
+``d = (SN - WinStart) mod 4096`` is classified against the window size on
+``d`` alone, and the bitmap is registered on the middle edge. In the second
+cycle the 256-bit shift and the bit set are computed, and the result drives
+the SRAM write data directly, to be written on the third edge. The middle
+edge leaves the SRAM ports free, and the assembler reads there. Setup,
+teardown and the post-reset clear use whole slots.
+
+The slide rule is read from ``d`` alone: ``d < W`` sets bit ``d``,
+``W <= d < 2048`` slides the window by ``d - W + 1`` so that SN becomes its
+last entry, and ``d >= 2048`` marks an old MPDU and changes nothing. With
+``WinStart`` 4000, ``W`` 256 and ``SN`` 1952, ``d`` is 2048 and nothing
+changes; a rule read from the window end would instead slide the window to
+1697 and lose every later MPDU of the session.
+
+The assembler starts the frame header as soon as the first record of the
+PPDU has been queued. A station's entries are sent once its lane is done and
+its last record has retired, so a busy bank delays only its own stations. A
+byte packer turns the 18-byte header and the 12- or 36-byte entries into
+64-bit beats, and a two-entry skid buffer at the east pins sends one beat per
+cycle. When every verdict of the PPDU is in and no record was queued, the
+null frame is sent instead.
+
+The command engine runs every access that reaches core state. Setup,
+teardown and writes of the AP address and the duration are commands, and they
+run only between PPDUs.
+
+Decisions
+---------
+
+These were settled while the plan was reviewed and the models were written.
+
+- A pending command holds off only a PPDU of which no lane has accepted a
+  beat, and runs once every PPDU that had started has sent its frame. A rule
+  that waited for "no lane inside an A-MPDU" would let a setup clear a bitmap
+  that a started PPDU still needs, when one lane is already in PPDU N+1 while
+  another is still in N. A rule that waited for the held-off PPDU to finish
+  would deadlock.
+- A session counts as updated in a PPDU when any record for it goes to a
+  bank, an old MPDU (``d >= 2048``) included. The frame header starts with the
+  first such record, and the null frame is sent only after every verdict is in
+  without one, so a good MPDU whose verdict comes after the lane is done is
+  never lost to an early null frame.
+- The bitmap of an entry is 64 bits (8 bytes, Fragment Number code 0) for
+  ``W <= 64`` and 256 bits (32 bytes, code 4) above, so that a station with a
+  small window gets the bitmap that its buffer size allows.
+- The register host resets with ``reg_rst_n``, and the register port raises
+  no new request to the core until the previous hand-shake has closed inside
+  the block. A setup that ran while the port was reset is therefore never run
+  a second time by the block.
+- A command that the core ran before a core reset is lost with the rest of
+  the core state. If its request is still held after the reset, it runs once
+  on the cleared state.
+- Entries leave in the order in which their stations' lanes drain. The
+  standard leaves the order free.
+- Only the lanes named in the user list take part in a PPDU, and a lane that
+  the list does not name carries nothing in it.
+- A lane is done at its first valid EOF padding delimiter, or at ``tlast``,
+  and latency is counted from the final beat of the last MPDU.
+
+Latency of the block-ack frame
+------------------------------
+
+We count from the clock edge that accepts the final beat of the PPDU's last
+MPDU to the edge that accepts ``ba_tlast``, with ``ba_tready`` held high and no
+register access. Without contention no bank is offered more than one record
+every three cycles, so when the last MPDU ends each lane has at most its own
+last record still to retire.
+
+At eight stations with one 256-bit bitmap each the frame is 18 + 8 x 36 = 306
+bytes, 39 beats. The hardest arrangement puts all eight sessions in one bank
+with every lane ending together. The last records reach the crossbar about 4
+cycles after the end, and the bank retires station k at about 8 + 3k. An entry
+can be sent about 4 cycles after it retires, so the first entry is ready at
+about cycle 12, after a short stall behind the header, and later ones are
+ready before the packer needs them. The last beat leaves near cycle 50, with
+about 14 cycles of margin. With two sessions per bank the frame ends near
+cycle 47. With ten lanes the frame is 378 bytes in 48 beats and ends near
+cycle 61.
+
+Under contention the lanes are back-pressured through their record queues,
+and the frame is later by about three cycles for each record still queued at
+a bank. Eight lanes of back-to-back 9-word MPDUs into one bank leave about 32
+records queued and end the frame near cycle 110. This case is measured and
+reported, but it is not held to the 64-cycle bound.
+
+Size
+----
+
+``LANES`` is chosen at the first synthesis, within 6 to 10, to come nearest
+51,000 cells. The estimate at eight lanes was about 3,500 cells per lane,
+3,500 per bank, 3,000 for the assembler, 2,000 for the crossbar, 1,000 for the
+map logic, 2,300 for the user list and 4,000 for the register port, commands
+and counters, about 54,000 in all. The measured counts are in the runs
+record of the first synthesis.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Count
+   * - ``u_map_a``, ``u_map_b``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 2
+   * - ``u_bank[i].u_window``
+     - fakeram7_64x28
+     - 14.63 x 6.0
+     - 4
+   * - ``u_bank[i].u_bitmap``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - 4
+
+The macros have typical timing views only, so sign-off derates them by 10%.
+Their read takes 218 ps and their setup and hold are 50 ps. Every pin is on M4
+on the west edge of the macro, and each macro is turned so that this edge
+faces the logic that uses it. The SRAM hold of 55 ps after derating is more
+than one gate after a flop gives at the fast corner, so the address, enable
+and data paths into the macros get hold buffers, placed in the bank channels.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.25 times as tall as wide, sized for 52%
+utilization with the macros counted. The lanes form a band along the west
+edge, in lane order from north to south, next to their pins. The map copies
+stand beside that band, copy A flush with the north edge and copy B flush
+with the south edge, pins facing west towards the lanes that they serve. The
+banks form two rows flush with the north and south edges. In each row one
+bitmap SRAM is mirrored (MY) and one is not (R0), so that their pin edges face
+a shared channel of about 35 um that holds the two banks' read-modify-write
+logic. Each window SRAM sits against its bitmap SRAM on the side towards the
+middle, with its pins on the same channel. The middle band holds the
+crossbar, the command engine and counters, and the assembler, which lies in
+the east next to the user-list and block-ack pins. The register port and its
+synchronizers lie in the south-west, under the lane band.
+
+::
+
+                north (scan pins over the lane band)
+     +--------+------+-----------+---------+-----------+
+     |        | map  | bitmap 0  | bank 0  | bitmap 1  |
+     | lanes  |  A   |   (MY)    | bank 1  |   (R0)    |
+   W | 0..3   |      | window 0  | logic   | window 1  |
+     |        +------+-----------+---------+-----------+  E
+   l |        |  crossbar    commands     assembler    |  ul_*, ba_*
+   a |        |              counters                  |
+   n | lanes  +------+-----------+---------+-----------+
+   e | 4..7   | map  | window 2  | bank 2  | window 3  |
+     |        |  B   | bitmap 2  | bank 3  | bitmap 3  |
+     |        |      |   (MY)    | logic   |   (R0)    |
+     +--------+------+-----------+---------+-----------+
+       reg_* (south-west)   core_clk, core_rst_n (south, bank 2/3 channel)
+
+The measured outline, from the first placement, is in the runs record and in
+the README.
+
+Clock tree, power, threshold voltages and scan
+----------------------------------------------
+
+The insertion delay of ``core_clk`` at the slow corner must stay under 350 ps,
+to match the neighbouring MAC blocks, so we design the tree rather than take
+the defaults. The clock enters at the middle of the south edge, and a trunk on
+M6 and M7 with a non-default rule reaches the middle band. Leaf buffers are
+LVT. The SRAM clock pins hang on the register tree, not on a separate macro
+tree, because there is no room to delay them for useful skew. Registers at
+ports stay within 30 ps of the mean arrival.
+
+Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps
+that also pick up the SRAMs' M4 supply pins, and M8 and M9 straps for the
+block's supply pins. The static IR drop must stay under 2.5% per rail, with
+the SRAMs at 3.0 mW per 64x256, 0.6 mW per 64x28 and 1.5 mW per 256x64. The
+block is one level, so it takes the whole 2.5%.
+
+LVT is the base library for flops and clock buffers. SLVT is kept for repair
+and capped at 32% of cells, and the base aims near 20% to leave room for the
+ECO.
+
+Every flop is a scan flop (SDFH, whose QN output inverts the chain). There are
+fifteen core chains and one ``reg_clk`` chain, stitched by placement, and no
+chain ends on a synchronizer's first stage.
+
+Timing ECO
+----------
+
+After netlist freeze only the ECO script changes the 850 MHz database. It
+may resize cells, swap threshold voltage, add buffers and move cells,
+touching at most 3% of standard cells in all its rounds, and never moves a
+macro or a clock-tree cell. We therefore close the base with its 850 MHz
+slack already recorded, aiming at no more than about 30 ps to recover. Every
+round reports WNS, TNS and its count of changed instances, and the ECO
+database is proved equivalent to the frozen netlist.
+
+Verification
+------------
+
+The reference model (``model/bas_ref_model.sv``) and this specification came
+before the RTL. The slide rule, the bank pipeline and the message protocol
+are model-checked in Murphi (*Bosham-BAS protocol models*). The
+self-checking testbench is written from the specification by someone other
+than the RTL's author. Its runs include a sustained workload that prints the
+three figures and gives the activity for power, the latency arrangements, the
+contention case, every sequence-number case (wrap at 4096, and ``d`` at
+W-1, W, 2047 and 2048 for W of 1, 64 and 256), every error kind, EOF padding
+and pad octets, fewer stations than lanes, back-to-back PPDUs of uneven
+lengths, a PPDU with no good MPDU, session 255, back-pressure, commands during
+traffic, and each reset alone in mid-traffic followed by an access in the
+first cycle after it ends. The four-state reset run reads every counter and
+status register after reset. *Bosham-BAS design review* lists each review
+finding with the run that covers it.
