@@ -105,7 +105,7 @@ Records and the crossbar
 
 A lane's record queue (four entries) shows its head on ``rec_valid``,
 ``rec_tag``, ``rec_session`` and ``rec_sn``. ``rec_pop`` takes the head in that
-cycle. A record whose tag differs from ``cur_tag`` is not offered to any bank.
+cycle; it is the crossbar's grant in the same cycle, so it is not registered. A record whose tag differs from ``cur_tag`` is not offered to any bank.
 
 Each bank has a one-record input register (``bank_valid``, ``bank_row``,
 ``bank_sn``, ``bank_lane``), which the bank takes in a cycle with
@@ -146,7 +146,8 @@ the next cycle, with ``rd_start``, ``rd_size_m1``, ``rd_tid`` and
 them.
 
 ``cmd_valid`` with ``cmd_setup``, ``cmd_row``, ``cmd_start``, ``cmd_size_m1``
-and ``cmd_tid`` is held until ``cmd_done``. A setup writes the window entry
+and ``cmd_tid`` is held until ``cmd_done``, and falls on the edge that ends
+the ``cmd_done`` cycle (held one cycle longer, it would run again). A setup writes the window entry
 with its valid bit set and clears the bitmap row; a teardown writes the window
 entry as zero. After reset the bank writes zero to every window entry (64
 cycles) and then raises ``ready``. The window entry holds ``WinStart`` in bits
