@@ -293,8 +293,9 @@ The user list of a PPDU is one beat per station, each naming its lane, with
 ``ul_last`` on the final beat. A list with one station is a single beat with
 ``ul_last`` high. Each lane appears at most once in a list; a beat whose
 ``ul_lane`` is ``L`` or more is dropped. The block holds two lists, so the next
-PPDU's list can arrive while the current one is in use; ``ul_ready`` is low
-while both are held. A list is held until its frame has been sent and every
+PPDU's list can arrive while the current one is in use. Lists go into the two
+buffers in turn, and ``ul_ready`` is low while the buffer that the next list
+goes into still holds an earlier list. A list is held until its frame has been sent and every
 listed lane has reached ``tlast``.
 
 PPDUs are served in the order of their lists. A lane takes part in the PPDUs
