@@ -16,6 +16,9 @@ SYNTH_LIBS := $(SYNTH_LVT_LIBS) $(SYNTH_SLVT_LIBS) $(SYNTH_RVT_LIBS) $(SYNTH_MAC
 # Synthesis aims at the 850 MHz period of the timing ECO, which can only resize and buffer.
 # The netlist's SDC is the functional one at its default (base) period.
 SYNTH_CORE_PERIOD_PS := 1176.5
+
+# Top-level parameters for trial builds, such as SYNTH_PARAMETERS=LANES=7 (the RTL's own by default)
+SYNTH_PARAMETERS ?=
 SYNTH_SDC := constraints/$(TOP)_func.sdc
 SYNTH_DIR := $(BUILD_TOP)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -28,7 +31,7 @@ synth: $(SYNTH_NETLIST)
 # The stamp changes only when the content of an input, a setting or the tool's version changes
 synth-inputs:
 	@mkdir -p $(SYNTH_DIR)
-	@{ gatesyn --version; echo "period $(SYNTH_CORE_PERIOD_PS) threads $(THREADS)"; \
+	@{ gatesyn --version; echo "period $(SYNTH_CORE_PERIOD_PS) threads $(THREADS) parameters $(SYNTH_PARAMETERS)"; \
 	   sha256sum $(SYNTH_INPUTS); } > $(SYNTH_DIR)/inputs.sha256.new
 	@if cmp -s $(SYNTH_DIR)/inputs.sha256.new $(SYNTH_DIR)/inputs.sha256; then \
 	  rm -f $(SYNTH_DIR)/inputs.sha256.new; \
@@ -41,7 +44,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_RTL="$(RTL)" SYNTH_LVT_LIBS="$(SYNTH_LVT_LIBS)" SYNTH_SLVT_LIBS="$(SYNTH_SLVT_LIBS)" \
 	SYNTH_RVT_LIBS="$(SYNTH_RVT_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
-	CORE_PERIOD_PS=$(SYNTH_CORE_PERIOD_PS) \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" CORE_PERIOD_PS=$(SYNTH_CORE_PERIOD_PS) \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp $(SYNTH_SDC) $(SYNTH_DIR)/$(TOP).sdc
 	grep -E '^(ERROR|Warning|Note: \[(FLOW-04[0-6]|PROOF-001))' $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/synth_excerpt.txt || true

@@ -32,7 +32,11 @@ set_reset_inputs core_rst_n reg_rst_n
 # Design
 # Units are kept only to name their cells (optimised across borders, written flat) for the counts per unit
 set_keep_hierarchy -all -across
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+set parameters {}
+foreach assignment $::env(SYNTH_PARAMETERS) {
+  lappend parameters -parameter $assignment
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
