@@ -98,6 +98,8 @@ space := $(empty) $(empty)
 eqcheck-synth: $(SYNTH_NETLIST)
 	$(call eqcheck_run,$(BUILD)/h_syn/eqcheck_synth,$(SYNTH_NETLIST),,)
 
-# Scan is compared in functional mode: scan_en held low and the scan outputs taken off both sides
-eqcheck-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+# Scan is compared in functional mode: scan_en held low and the scan outputs taken off both sides.
+# The placed netlist comes with the placed database of flow/flow.mk.
+eqcheck-place: place $(SYNTH_NETLIST)
+	test -s $(PLACED_NETLIST)
 	$(call eqcheck_run,$(BUILD)/h_syn/eqcheck_place,$(PLACED_NETLIST),scan_out,scan_en: 0)
