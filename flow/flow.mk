@@ -11,7 +11,7 @@ PDN_DB := $(PDN_DIR)/$(TOP)_pdn.odb
 PLACE_DB := $(PLACE_DIR)/$(TOP)_placed.odb
 LAYOUT_ENV := FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) SDC=$(LAYOUT_SDC)
 
-.PHONY: floorplan pdn place layout-inputs floorplan-check floorplan-check-bad image
+.PHONY: floorplan pdn place layout-inputs floorplan-check floorplan-check-bad image congestion-image
 
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
@@ -79,10 +79,20 @@ floorplan-check-bad:
 	grep FAIL $(BUILD)/floorplan_check_bad.txt
 	grep -q '^FAIL bitmap1 pins face the channel' $(BUILD)/floorplan_check_bad.txt
 
-# Picture of the placed block
+# Pictures of the placed block: the units for the documents, the congestion
+# estimate for judging a placement
 LAYOUT_IMAGE := doc/images/placed.png
+# $(1): image, $(2): view
+define layout_image
+	mkdir -p $(dir $(1))
+	FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) DEF=$(PLACE_DIR)/$(TOP)_placed.def IMAGE=$(abspath $(1)) VIEW=$(2) RESOLUTION=0.35 \
+	  $(OPENROAD_GUI) -gui scripts/layout_image.tcl > $(PLACE_DIR)/image_$(2).log 2>&1 \
+	  || { tail -n 20 $(PLACE_DIR)/image_$(2).log; exit 1; }
+	ls -l $(1)
+endef
+
 image: $(PLACE_DB)
-	mkdir -p $(dir $(LAYOUT_IMAGE))
-	FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) DEF=$(PLACE_DIR)/$(TOP)_placed.def IMAGE=$(abspath $(LAYOUT_IMAGE)) RESOLUTION=0.25 \
-	  $(OPENROAD_GUI) -gui scripts/layout_image.tcl > $(PLACE_DIR)/image.log 2>&1 || { tail -n 20 $(PLACE_DIR)/image.log; exit 1; }
-	ls -l $(LAYOUT_IMAGE)
+	$(call layout_image,$(LAYOUT_IMAGE),units)
+
+congestion-image: $(PLACE_DB)
+	$(call layout_image,$(PLACE_DIR)/congestion.png,congestion)
