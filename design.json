@@ -12,6 +12,8 @@
     "rtl/bas_map.sv",
     "rtl/bas_xbar.sv",
     "rtl/bas_bank.sv",
+    "rtl/bas_ba_packer.sv",
+    "rtl/bas_ba_skid.sv",
     "rtl/bas_ba_asm.sv",
     "rtl/bas_reg_port.sv",
     "rtl/bas_cmd.sv",
@@ -20,24 +22,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.2195, "target_ns": 1.2195},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.2195,
+      "target_ns": 1.2195
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "bosham_bas_tb",
-    "files": ["model/bas_ref_model.sv", "tb/bosham_bas_tb.sv"],
+    "files": [
+      "model/bas_ref_model.sv",
+      "tb/bosham_bas_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bas_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_64x28", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bosham_bas_func.sdc"]},
-  "goal": {"figure": "bench_max_ba_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bosham_bas_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_ba_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
