@@ -41,7 +41,10 @@ foreach inst [$block getInsts] {
 
 # Outline
 # The core is sized so that cells after scan plus macros fill 52% of it, at a
-# height of 1.25 times the width.
+# height of 1.25 times the width. At the first synthesis (51,717 cells, 11,200
+# flops) the cells take 8,168 um2 at scan size and the SRAMs 7,980 um2, which
+# gives 31,053 um2, so a core of 157.6 x 197.1 um (2,919 sites, 730 rows) and
+# a die of 161.9 x 201.4 um with the 2.16 um margin.
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 foreach lib [$db getLibs] {
   set found [$lib findSite $site]

@@ -32,8 +32,10 @@ foreach macro $macro_masters {
 set rc_script $platform/setRC.tcl
 
 # Cells the repairs may not use
-# DFFHQx4 has no scan twin, and the xp cells crowd the pins.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL*}
+# DFFHQx4 has no scan twin, and the xp cells crowd the pins. RVT is read only
+# for the port driver that the constraints name, so that repairs stay on LVT
+# and SLVT.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* *_ASAP7_75t_R}
 
 # Floorplan
 set site asap7sc7p5t
