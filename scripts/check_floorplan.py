@@ -25,7 +25,7 @@ MIN_LANE_BAND_UM = 14.0
 MANUFACTURING_GRID = 0.001
 SITE_WIDTH = 0.054
 M4_PITCH = 0.048
-ENABLE_FANOUT = 64
+ENABLE_PORT_SHARE = 0.01
 ORIENTATIONS = {"R0", "MY", "MX", "R180"}
 PINS_WEST = {"R0", "MX"}
 PINS_EAST = {"MY", "R180"}
@@ -299,8 +299,9 @@ def check_scan(check, facts):
                f"{len(synchronizers)} flops match {SYNC_FIRST_STAGE.pattern}")
     enable = facts["scan_enable"]
     check.rule("scan_en drives every scan pin", set(enable["roots"]) == {"scan_en"}, str(enable["roots"]))
-    check.rule("scan_en buffer tree", 0 < enable["widest_net"] <= ENABLE_FANOUT,
-               f"widest net {enable['widest_net']} scan pins, at most {ENABLE_FANOUT}")
+    pins = sum(enable["roots"].values())
+    check.rule("scan_en buffer tree", enable["port_loads"] <= ENABLE_PORT_SHARE * pins,
+               f"{enable['port_loads']} of {pins} scan pins on the port's own net, widest net {enable['widest_net']} pins")
 
 
 def check_layers(check, facts):

@@ -173,6 +173,7 @@ lappend facts chains [array_of $chains]
 
 # Scan enable tree
 set enable_roots {}
+set direct 0
 set widest 0
 foreach inst [$block getInsts] {
   set pin [$inst findITerm SE]
@@ -184,6 +185,9 @@ foreach inst [$block getInsts] {
     dict incr enable_roots ""
     continue
   }
+  if {[input_port $net] ne ""} {
+    incr direct
+  }
   set widest [expr {max($widest, [llength [$net getITerms]])}]
   lassign [through_buffers $net] root iterm
   dict incr enable_roots [expr {$iterm eq "" ? [input_port $root] : ""}]
@@ -192,7 +196,7 @@ set roots {}
 dict for {root count} $enable_roots {
   lappend roots $root $count
 }
-lappend facts scan_enable [object [list roots [object $roots] widest_net $widest]]
+lappend facts scan_enable [object [list roots [object $roots] port_loads $direct widest_net $widest]]
 
 set out [open $::env(FACTS) w]
 puts $out [object $facts]
