@@ -6,7 +6,7 @@ BUILD := build
 BUILD_TOP := $(BUILD)/$(TOP)
 RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all bench model synth place route signoff ci clean
+.PHONY: all bench bench-check unit early model synth place route signoff ci clean
 
 all: place
 
@@ -22,7 +22,7 @@ clean:
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS := unit bench-check place eqcheck early floorplan-check
+CI_STEPS := unit bench-check place eqcheck early floorplan-check floorplan-check-bad
 
 unit:
 	@set -e; scripts=$$(ls tests/unit/run_*.sh 2>/dev/null); \
