@@ -22,15 +22,17 @@ def main():
     head_end = text.index(");", start.end()) + 2
     header, body = text[start.start():head_end], text[head_end:end]
 
+    # Port list of the header
+    open_at = header.index("(")
+    ports = [name.strip() for name in header[open_at + 1:-2].split(",")]
     for port in args.port:
-        # Port list of the header, as a plain name
-        header, found = re.subn(r"(\(|,)\s*" + re.escape(port) + r"\s*(?=,|\))", r"\1", header)
-        if not found:
+        if port not in ports:
             sys.exit(f"{args.netlist}: {args.top} has no port {port}")
-        header = re.sub(r"\(\s*,", "(", header)
-        header = re.sub(r",\s*\)", ")", header)
+        ports.remove(port)
+    header = header[:open_at + 1] + ",\n    ".join(ports) + ");"
 
-        # Declaration in the body
+    # Declarations in the body
+    for port in args.port:
         body, found = re.subn(r"\boutput(\s+(?:wire\s+)?(?:\[[^\]]+\]\s*)?)" + re.escape(port) + r"\s*;",
                               r"wire\1" + port + ";", body)
         if not found:
