@@ -14,6 +14,7 @@ all: place
 -include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include tests/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -22,7 +23,7 @@ clean:
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS := unit bench-check place eqcheck early floorplan-check floorplan-check-bad
+CI_STEPS := unit bench-check place eqcheck early floorplan-check floorplan-check-bad scan-sim scan-sim-bad
 
 unit:
 	@set -e; scripts=$$(ls tests/unit/run_*.sh 2>/dev/null); \

@@ -1,0 +1,64 @@
+# Own checks: scan shift through the layout netlists
+
+CHECK_DIR := $(BUILD)/h_chk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACRO_MODELS := $(sort $(wildcard macros/*.sv))
+
+.PHONY: scan-sim scan-sim-bad
+
+# A simulation passes on exit 0 with a closing line "N passed, 0 failed".
+# $(1): simulator command and files, $(2): log
+define check_sim
+	mkdir -p $(dir $(2))
+	$(1) > $(2) 2>&1; status=$$?; \
+	  grep -E '(PASS|FAIL) |^[0-9]+ passed, [0-9]+ failed$$' $(2) | head -n 80; \
+	  echo "exit $$status, log $(2)"; \
+	  test $$status -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(2)
+endef
+
+# The checks read the layout as it stands and never rebuild it
+# $(1): files that must exist
+define need
+	@for file in $(1); do test -s $$file || { echo "missing $$file: build the layout first (make place)"; exit 1; }; done
+endef
+
+# A bad case must fail, and for the reason it was made for.
+# $(1): target that must fail, $(2): log, $(3): expected line
+define must_fail
+	! $(MAKE) --no-print-directory $(1) > $(2) 2>&1 || { tail -n 20 $(2); echo "the bad case passed, see $(2)"; exit 1; }
+	grep -E '$(3)' $(2)
+endef
+
+# Scan shift
+# The chains are traced from the netlist itself. The platform's models are RVT
+# only, so the LVT and SLVT models are generated from them.
+CELL_MODELS := $(CHECK_DIR)/models/asap7_cells.v
+CELL_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SCAN_NETLISTS ?= $(PLACED_NETLIST) $(wildcard $(LAYOUT_DIR)/route/*.v)
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --source $(PLATFORM_DIR)/verilog/stdcell --vt L --vt SL -o $@
+
+# $(1): netlist, $(2): work folder
+define scan_shift
+	@echo "== scan shift: $(1)"
+	mkdir -p $(2)
+	python3 scripts/scan_chains.py $(1) --top $(TOP) $(addprefix --lef ,$(CELL_LEFS)) \
+	  --json $(2)/chains.json --svh $(2)/scan_chains.svh
+	$(call check_sim,$(SIM_GATES) scan_shift_tb $(SIM_INCDIR)$(2) $(CELL_MODELS) $(MACRO_MODELS) $(1) tests/scan/scan_shift_tb.sv,$(2)/sim.log)
+
+endef
+
+scan-sim: $(CELL_MODELS)
+	$(call need,$(SCAN_NETLISTS))
+	$(foreach netlist,$(SCAN_NETLISTS),$(call scan_shift,$(netlist),$(CHECK_DIR)/scan/$(basename $(notdir $(netlist)))))
+
+# The bad case is the placed netlist with one clock gate's test enable tied low
+SCAN_CASE := tests/cases/scan/clock_gate_test_enable_low.json
+SCAN_BAD_DIR := $(CHECK_DIR)/scan_bad
+scan-sim-bad:
+	$(call need,$(PLACED_NETLIST))
+	mkdir -p $(SCAN_BAD_DIR)
+	python3 scripts/tie_pins.py $(SCAN_CASE) $(PLACED_NETLIST) $(SCAN_BAD_DIR)/$(TOP)_bad.v
+	$(call must_fail,scan-sim SCAN_NETLISTS=$(SCAN_BAD_DIR)/$(TOP)_bad.v,$(SCAN_BAD_DIR)/make.log,FAIL chain [0-9]+: the pattern)
