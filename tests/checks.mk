@@ -1,10 +1,11 @@
-# Own checks: scan shift through the layout netlists
+# Own checks: scan shift through the layout netlists, four-state reset run
 
 CHECK_DIR := $(BUILD)/h_chk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_MODELS := $(sort $(wildcard macros/*.sv))
+CLOCK_GATE_MODEL := tests/unit/models/icg_model.sv
 
-.PHONY: scan-sim scan-sim-bad
+.PHONY: scan-sim scan-sim-bad xprop xprop-bad
 
 # A simulation passes on exit 0 with a closing line "N passed, 0 failed".
 # $(1): simulator command and files, $(2): log
@@ -62,3 +63,20 @@ scan-sim-bad:
 	mkdir -p $(SCAN_BAD_DIR)
 	python3 scripts/tie_pins.py $(SCAN_CASE) $(PLACED_NETLIST) $(SCAN_BAD_DIR)/$(TOP)_bad.v
 	$(call must_fail,scan-sim SCAN_NETLISTS=$(SCAN_BAD_DIR)/$(TOP)_bad.v,$(SCAN_BAD_DIR)/make.log,FAIL chain [0-9]+: the pattern)
+
+# Four-state reset run on the RTL
+XPROP_BENCH := $(MACRO_MODELS) $(CLOCK_GATE_MODEL) tests/xprop/xprop_reset_tb.sv
+XPROP_RTL ?= $(RTL)
+XPROP_LOG ?= $(CHECK_DIR)/xprop/sim.log
+
+xprop:
+	$(call check_sim,$(SIM_RTL) xprop_reset_tb $(XPROP_RTL) $(XPROP_BENCH),$(XPROP_LOG))
+
+# The bad case is a patch of the RTL that leaves reg_ack out of its reset
+XPROP_CASE := tests/cases/xprop/reg_ack_without_reset.patch
+XPROP_BAD_DIR := $(CHECK_DIR)/xprop_bad
+xprop-bad:
+	rm -rf $(XPROP_BAD_DIR) && mkdir -p $(XPROP_BAD_DIR)
+	cp --parents $(RTL) $(XPROP_BAD_DIR)
+	patch -s -d $(XPROP_BAD_DIR) -p1 < $(XPROP_CASE)
+	$(call must_fail,xprop XPROP_RTL="$(addprefix $(XPROP_BAD_DIR)/,$(RTL))" XPROP_LOG=$(XPROP_BAD_DIR)/sim.log,$(XPROP_BAD_DIR)/make.log,FAIL reg_ack is unknown)
