@@ -1,11 +1,11 @@
-# Own checks: scan shift through the layout netlists, four-state reset run
+# Own checks: scan shift through the layout netlists, four-state reset run, limits beside sign-off
 
 CHECK_DIR := $(BUILD)/h_chk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 CLOCK_GATE_MODEL := tests/unit/models/icg_model.sv
 
-.PHONY: scan-sim scan-sim-bad xprop xprop-bad
+.PHONY: scan-sim scan-sim-bad xprop xprop-bad limits-check limits-check-bad
 
 # A simulation passes on exit 0 with a closing line "N passed, 0 failed".
 # $(1): simulator command and files, $(2): log
@@ -80,3 +80,43 @@ xprop-bad:
 	cp --parents $(RTL) $(XPROP_BAD_DIR)
 	patch -s -d $(XPROP_BAD_DIR) -p1 < $(XPROP_CASE)
 	$(call must_fail,xprop XPROP_RTL="$(addprefix $(XPROP_BAD_DIR)/,$(RTL))" XPROP_LOG=$(XPROP_BAD_DIR)/sim.log,$(XPROP_BAD_DIR)/make.log,FAIL reg_ack is unknown)
+
+# Limits beside sign-off
+# The insertion delay needs the clock tree: the newest clock-tree or routed
+# database is taken, and without one the check runs on the placed database
+# and fails.
+LIMITS_DIR := $(CHECK_DIR)/limits
+LIMITS_TREE_DB := $(firstword $(shell ls -t $(LAYOUT_DIR)/route/*.odb $(LAYOUT_DIR)/cts/*.odb 2>/dev/null))
+LIMITS_DB := $(or $(LIMITS_TREE_DB),$(PLACE_DB))
+LIMITS_STAGE := $(notdir $(patsubst %/,%,$(dir $(LIMITS_DB))))
+
+limits-check:
+	$(call need,$(FLOORPLAN_DB) $(LIMITS_DB))
+	mkdir -p $(LIMITS_DIR)
+	@test -n "$(LIMITS_TREE_DB)" || echo "limits-check: no database in $(LAYOUT_DIR)/cts or $(LAYOUT_DIR)/route, using $(LIMITS_DB)"
+	DB=$(FLOORPLAN_DB) FACTS=$(LIMITS_DIR)/floorplan_facts.json $(PNR) scripts/floorplan_facts.tcl \
+	  > $(LIMITS_DIR)/floorplan_facts.log 2>&1 || { tail -n 20 $(LIMITS_DIR)/floorplan_facts.log; exit 1; }
+	DB=$(LIMITS_DB) FACTS=$(LIMITS_DIR)/$(LIMITS_STAGE)_facts.json $(PNR) scripts/floorplan_facts.tcl \
+	  > $(LIMITS_DIR)/$(LIMITS_STAGE)_facts.log 2>&1 || { tail -n 20 $(LIMITS_DIR)/$(LIMITS_STAGE)_facts.log; exit 1; }
+	$(LAYOUT_ENV) DB=$(LIMITS_DB) FACTS=$(LIMITS_DIR)/$(LIMITS_STAGE)_limits.json $(PNR) scripts/limits_facts.tcl \
+	  > $(LIMITS_DIR)/$(LIMITS_STAGE)_limits.log 2>&1 || { tail -n 20 $(LIMITS_DIR)/$(LIMITS_STAGE)_limits.log; exit 1; }
+	python3 scripts/check_limits.py --stage $(LIMITS_STAGE) --limits $(LIMITS_DIR)/$(LIMITS_STAGE)_limits.json \
+	  --floorplan $(LIMITS_DIR)/floorplan_facts.json --layout $(LIMITS_DIR)/$(LIMITS_STAGE)_facts.json
+
+# The checker passes the good case, and refuses the bad case and a database
+# without a clock tree for the reasons they were made for
+LIMITS_CASES := tests/cases/limits
+limits-check-bad:
+	mkdir -p $(LIMITS_DIR)
+	python3 scripts/check_limits.py --stage cts --limits $(LIMITS_CASES)/limits_facts.json \
+	  --floorplan $(FLOORPLAN_CASES)/floorplan_facts.json --layout $(FLOORPLAN_CASES)/placed_facts.json > /dev/null
+	! python3 scripts/check_limits.py --stage cts --limits $(LIMITS_CASES)/limits_facts_bad.json \
+	  --floorplan $(FLOORPLAN_CASES)/floorplan_facts.json --layout $(FLOORPLAN_CASES)/placed_facts.json \
+	  > $(LIMITS_DIR)/bad.txt
+	grep FAIL $(LIMITS_DIR)/bad.txt
+	grep -q '^FAIL core_clk insertion delay: latest arrival' $(LIMITS_DIR)/bad.txt
+	grep -q '^FAIL SLVT share of standard cells' $(LIMITS_DIR)/bad.txt
+	! python3 scripts/check_limits.py --stage place --limits $(LIMITS_CASES)/limits_facts.json \
+	  --floorplan $(FLOORPLAN_CASES)/floorplan_facts.json --layout $(FLOORPLAN_CASES)/placed_facts.json \
+	  > $(LIMITS_DIR)/no_tree.txt
+	grep '^FAIL core_clk insertion delay: no clock tree' $(LIMITS_DIR)/no_tree.txt
