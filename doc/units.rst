@@ -78,6 +78,11 @@ For the PPDU tagged ``cur_tag`` each lane gives:
 These are kept per tag, so that a lane that has moved on to the next PPDU
 still shows the current one. On ``rows_done`` each lane clears its state for
 the tag equal to ``cur_tag`` in that cycle.
+After the edge on which ``rows_done`` moves ``cur_tag``, ``cur_list_valid``,
+``cur_listed``, ``cur_aid``, ``lane_idle`` and each lane's ``cur_done``,
+``cur_pending``, ``cur_touch_mask`` and ``cur_touch_session`` show the new
+PPDU within three cycles; the assembler ignores them for four edges after
+``rows_done``.
 
 Map lookups
 -----------
