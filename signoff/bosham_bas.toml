@@ -54,12 +54,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains, and the RTL only declares the ports (scan_out tied low)"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the scan inputs reach the chains only once the layout stitches them"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties the scan outputs low until the layout stitches the chains"
