@@ -16,7 +16,8 @@ The command was the synthesis rule of the top Makefile::
       rtl/bas_reg_port.sv rtl/bas_cmd.sv rtl/bas_counters.sv rtl/bosham_bas.sv"
 
 The file list is given on the command line because ``design.json`` did not
-yet name the assembler's packer and skid buffer. The trials added
+yet name the assembler's packer and skid buffer. It names them now, and a
+plain ``make synth`` reads the same list. The trials added
 ``SYNTH_DIR=build/h_syn/lanes_7 SYNTH_PARAMETERS=LANES=7`` (and 9). Cells
 are counted by ``scripts/unit_cells.py`` from the flat netlist, whose
 instance names keep their unit. The ten SRAMs are not counted.
@@ -148,7 +149,9 @@ Checks
 The synthesized netlist was proved equal to the RTL by the equivalence
 check of ``tools/synth.mk``, and the early sign-off (``signoff run --early`` on the netlist)
 passed its constraint checks in both modes with the verdict SIGNOFF PARTIAL.
-Crossings and structure passed on the same netlist.
+The first placed design, with the scan chains stitched, was proved equal to
+the RTL in functional mode (``scan_en`` held low) and passed the early
+sign-off, the crossing check and the structure check.
 
 Nothing here rests on a layout: the slack is the synthesis estimate, and the
 SRAM paths use typical-only timing views, so every timing figure above is an
