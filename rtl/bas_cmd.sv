@@ -50,7 +50,6 @@ module bas_cmd
   typedef enum logic [2:0] {
     ST_IDLE,
     ST_ACCESS,
-    ST_SETTLE,
     ST_HOLD,
     ST_RUN,
     ST_FINISH,
@@ -153,15 +152,10 @@ module bas_cmd
         ST_ACCESS: begin
           if (is_command) begin
             cmd_pending <= 1'b1;
-            state <= ST_SETTLE;
+            state <= ST_HOLD;
           end else begin
             state <= ST_FINISH;
           end
-        end
-
-        // ppdu_active answers cmd_pending a cycle late, so it is not read in the first cycle
-        ST_SETTLE: begin
-          state <= ST_HOLD;
         end
 
         ST_HOLD: begin

@@ -225,33 +225,39 @@ module bas_cmd_tb #(
     counter_rdata <= counter_value(counter_addr);
   end
 
-  // User-list model: a start needs the registered entry_start_ok, and
-  // ppdu_active is registered, so it answers cmd_pending a cycle late
+  // User-list model: a start needs the registered entry_start_ok, so one can
+  // still come in the cycle after cmd_pending rises. As the contract asks,
+  // ppdu_active covers it by staying high while no command is pending and for
+  // a few cycles after one is.
   logic start_ok;
   logic ppdu_live;
   int ppdu_left;
   int ppdu_rate = 12;
+  int guard_cycles = 3;
   int ppdus = 0;
+  int guard;
+  logic live_next;
 
   always @(posedge core_clk) begin
     if (!model_rst_n) begin
       start_ok <= 1'b0;
       ppdu_live <= 1'b0;
-      ppdu_active <= 1'b0;
+      ppdu_active <= 1'b1;
+      guard <= 0;
     end else begin
       start_ok <= !cmd_pending && core_ready;
+      live_next = ppdu_live;
       if (ppdu_live) begin
-        if (ppdu_left == 0) begin
-          ppdu_live <= 1'b0;
-          ppdu_active <= 1'b0;
-        end
+        live_next = ppdu_left != 0;
         ppdu_left <= ppdu_left - 1;
       end else if (start_ok && $urandom_range(ppdu_rate) == 0) begin
-        ppdu_live <= 1'b1;
-        ppdu_active <= 1'b1;
+        live_next = 1'b1;
         ppdu_left <= $urandom_range(150, 10);
         ppdus++;
       end
+      ppdu_live <= live_next;
+      guard <= !cmd_pending ? guard_cycles : (guard > 0 ? guard - 1 : 0);
+      ppdu_active <= live_next || !cmd_pending || guard > 1;
     end
   end
 
