@@ -161,7 +161,8 @@ user list.
 low (within two cycles of the fall) and the core keeps receiving and sending block acks. The register host is
 reset together with ``reg_rst_n`` and holds ``reg_req`` low until the reset
 ends, as the stream neighbours do with ``core_rst_n``, so a request seen after
-a register-port reset is always a new one.
+a register-port reset is always a new one. The first ``reg_ack`` after
+``reg_rst_n`` rises comes no sooner than three cycles later.
 
 A register access that needs the core and arrives while the core is in reset
 or clearing waits, without ``reg_ack``, and runs once the core is ready. A
@@ -517,7 +518,7 @@ rises after it has run. A read, or a write of ``SESSION_PARAM``, runs at once.
 TID) is written with the session number, its ``WinStart`` and ``W`` are taken
 from ``SESSION_PARAM``, its TID is stored, and its bitmap is cleared.
 Operation 2 tears it down: its map entry and its valid state are cleared.
-Other operation codes do nothing. Setting up a (station, TID) pair that
+Other operation codes, and a TID of 8 to 15, do nothing. Setting up a (station, TID) pair that
 already has a session replaces its map entry, and the earlier session stays
 valid but unreachable; software should tear a session down before it reuses
 its number or its pair. Session 255 works like the others.

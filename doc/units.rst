@@ -93,7 +93,8 @@ to 7) stable, and holds them until ``lookup_done`` pulses, with
 request on the edge that ends that cycle, and the map never grants a lane in
 the cycle in which it returns that lane's ``lookup_done``. Copy A serves lanes
 0 to ``LANES/2 - 1`` and copy B the others, each with a round-robin arbiter;
-a lookup takes two cycles from grant to ``lookup_done``. A byte other than
+a lookup takes two cycles from grant (the cycle in which the read is on the
+SRAM pins) to ``lookup_done``. A byte other than
 0xFF is a hit on that session. A byte of 0xFF is a hit on session 255 when
 the owner register holds (station, TID), and a miss otherwise.
 
@@ -187,6 +188,11 @@ through ``bas_sync``, takes ``x_rdata`` once the synchronized acknowledge is
 high, raises ``reg_ack``, and after ``reg_req`` falls drops ``x_req``; it
 raises no new ``x_req`` until the synchronized acknowledge is low.
 ``core_ready`` is synchronized into the ``reg_clk`` domain for ``STATUS``.
+If the request falls before ``bas_cmd`` acknowledges it, ``bas_cmd``
+completes the access without raising ``x_ack``. After its reset,
+``bas_reg_port`` raises no request for three cycles and until the
+synchronized ``x_ack`` is low; this relies on ``core_clk`` being at least
+twice as fast as ``reg_clk``.
 
 ``bas_cmd`` reads counters through ``counter_addr`` and ``counter_rdata``,
 which is registered (valid the cycle after the address). Register numbers
