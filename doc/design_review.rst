@@ -140,4 +140,4 @@ Murphi models are described in *Bosham-BAS protocol models*.
      - minor
      - 64 bits (Fragment Number code 0) for W <= 64, 256 bits (code 4)
        above.
-     - Bench ``sn`` (W = 64 and 65 give 12- and 36-byte entries).
+     - Bench ``sequence`` (W = 64 and 65 give 12- and 36-byte entries).
