@@ -36,10 +36,17 @@ endef
 CELL_MODELS := $(CHECK_DIR)/models/asap7_cells.v
 CELL_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(macro).lef)
-SCAN_NETLISTS ?= $(PLACED_NETLIST) $(wildcard $(LAYOUT_DIR)/route/*.v)
+ROUTED_DB := $(firstword $(wildcard $(LAYOUT_DIR)/route/*.odb))
+ROUTED_NETLIST := $(CHECK_DIR)/netlists/$(TOP)_routed.v
+SCAN_NETLISTS ?= $(PLACED_NETLIST) $(if $(ROUTED_DB),$(ROUTED_NETLIST))
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py --source $(PLATFORM_DIR)/verilog/stdcell --vt L --vt SL -o $@
+
+# The routing stage writes no netlist, so one is written from its database
+$(ROUTED_NETLIST): $(ROUTED_DB)
+	mkdir -p $(dir $@)
+	DB=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(basename $@).log 2>&1 || { tail -n 20 $(basename $@).log; exit 1; }
 
 # $(1): netlist, $(2): work folder
 define scan_shift
@@ -51,7 +58,7 @@ define scan_shift
 
 endef
 
-scan-sim: $(CELL_MODELS)
+scan-sim: $(CELL_MODELS) $(filter $(ROUTED_NETLIST),$(SCAN_NETLISTS))
 	$(call need,$(SCAN_NETLISTS))
 	$(foreach netlist,$(SCAN_NETLISTS),$(call scan_shift,$(netlist),$(CHECK_DIR)/scan/$(basename $(notdir $(netlist)))))
 
