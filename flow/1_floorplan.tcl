@@ -124,10 +124,10 @@ foreach {west east} {0 1 2 3} {
 
   if {$north} {
     set bitmap_y [snap_down [expr {$core_top - $bitmap_height}] 0 $macro_pitch]
-    set window_y [snap_down [expr {$bitmap_y - $window_height}] 0 $macro_pitch]
+    set window_y [snap_down [expr {$bitmap_y - $window_height - $macro_gap}] 0 $macro_pitch]
   } else {
     set bitmap_y [snap_up $core_bottom 0 $macro_pitch]
-    set window_y [snap_up [expr {$bitmap_y + $bitmap_height}] 0 $macro_pitch]
+    set window_y [snap_up [expr {$bitmap_y + $bitmap_height + $macro_gap}] 0 $macro_pitch]
   }
 
   set east_x [snap_down [expr {$core_right - $bitmap_width}] $core_left $site_width]
@@ -148,7 +148,7 @@ foreach {west east} {0 1 2 3} {
 set map_a [find_macro fakeram_256x64 {u_map_a[./]}]
 set map_b [find_macro fakeram_256x64 {u_map_b[./]}]
 lassign [macro_size $map_a] map_width map_height
-set map_x [snap_down [expr {$bank_x - $map_width}] $core_left $site_width]
+set map_x [snap_down [expr {$bank_x - $map_width - $macro_gap}] $core_left $site_width]
 put_macro $map_a $map_x [snap_down [expr {$core_top - $map_height}] 0 $macro_pitch] R0
 put_macro $map_b $map_x [snap_up $core_bottom 0 $macro_pitch] R0
 set lane_band $map_x

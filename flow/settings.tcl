@@ -44,6 +44,10 @@ set aspect_ratio 1.25
 set core_margin 2.16
 set macro_pitch 0.048
 set macro_halo 2.0
+# Macros that touch put their M4 rails and obstructions closer than the
+# layer's 72 nm spacing for wide metal, and leave the pins at the seam no
+# way in. Neighbours keep this much apart (two M4 pitches).
+set macro_gap 0.096
 set bank_channel 35.0
 set lane_edge_share 0.88
 
