@@ -1,4 +1,4 @@
-# Layout flow: floorplan, power grid, placement
+# Layout flow: floorplan, power grid, placement, clock tree, routing, finish
 
 LAYOUT_NETLIST ?= $(BUILD_TOP)/synth/$(TOP).v
 LAYOUT_SDC ?= constraints/$(TOP)_func.sdc
@@ -6,16 +6,32 @@ LAYOUT_DIR ?= $(BUILD_TOP)
 FLOORPLAN_DIR := $(LAYOUT_DIR)/floorplan
 PDN_DIR := $(LAYOUT_DIR)/pdn
 PLACE_DIR := $(LAYOUT_DIR)/place
+CTS_DIR := $(LAYOUT_DIR)/cts
+ROUTE_DIR := $(LAYOUT_DIR)/route
+FINAL_DIR := $(LAYOUT_DIR)/final
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP)_floorplan.odb
 PDN_DB := $(PDN_DIR)/$(TOP)_pdn.odb
 PLACE_DB := $(PLACE_DIR)/$(TOP)_placed.odb
+CTS_DB := $(CTS_DIR)/$(TOP)_cts.odb
+ROUTE_DB := $(ROUTE_DIR)/$(TOP)_routed.odb
+FINAL_DB := $(FINAL_DIR)/$(TOP).odb
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+KLAYOUT ?= klayout
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_64x28 fakeram7_64x256,$(ASAP7)/lef/$(macro).lef)
+LAYOUT_CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYOUT_ENV := FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) SDC=$(LAYOUT_SDC)
 
-.PHONY: floorplan pdn place layout-inputs floorplan-check floorplan-check-bad image congestion-image
+.PHONY: floorplan pdn place cts route finish gds layout-inputs floorplan-check floorplan-check-bad image congestion-image image-routed
 
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_GDS)
+gds: $(FINAL_GDS)
 
 # A stage reruns only when the content of one of its inputs changes. Each
 # stamp holds the hashes of the inputs and the command, and is rewritten only
@@ -23,6 +39,9 @@ place: $(PLACE_DB)
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/settings.tcl flow/1_floorplan.tcl flow/scan_swap.tcl
 PDN_INPUTS := $(FLOORPLAN_DB) flow/settings.tcl flow/2_pdn.tcl
 PLACE_INPUTS := $(PDN_DB) $(LAYOUT_SDC) flow/settings.tcl flow/3_place.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(PLACE_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/4_cts.tcl
+ROUTE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/5_route.tcl
+FINAL_INPUTS := $(ROUTE_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/6_finish.tcl scripts/def_to_gds.py
 
 define stamp
 	@mkdir -p $(dir $(1))
@@ -41,6 +60,15 @@ $(PDN_DIR)/inputs.sha256: $(PDN_INPUTS) layout-inputs
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) layout-inputs
 	$(call stamp,$@,$(PLACE_INPUTS))
 
+$(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) layout-inputs
+	$(call stamp,$@,$(CTS_INPUTS))
+
+$(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) layout-inputs
+	$(call stamp,$@,$(ROUTE_INPUTS))
+
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) layout-inputs
+	$(call stamp,$@,$(FINAL_INPUTS))
+
 # $(1): stage folder, $(2): script, $(3): more environment
 define layout_stage
 	rm -f $@
@@ -58,6 +86,28 @@ $(PDN_DB): $(PDN_DIR)/inputs.sha256
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	$(call layout_stage,$(PLACE_DIR),flow/3_place.tcl,PDN_DB=$(PDN_DB))
 	cat $(PLACE_DIR)/area.rpt $(PLACE_DIR)/summary_820MHz.rpt $(PLACE_DIR)/summary_850MHz.rpt
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	$(call layout_stage,$(CTS_DIR),flow/4_cts.tcl,PLACE_DB=$(PLACE_DB))
+	cat $(CTS_DIR)/area.rpt $(CTS_DIR)/vt_share.rpt $(CTS_DIR)/summary_820MHz.rpt $(CTS_DIR)/summary_850MHz.rpt
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	$(call layout_stage,$(ROUTE_DIR),flow/5_route.tcl,CTS_DB=$(CTS_DB))
+	cat $(ROUTE_DIR)/area.rpt $(ROUTE_DIR)/vt_share.rpt $(ROUTE_DIR)/summary_820MHz.rpt $(ROUTE_DIR)/summary_850MHz.rpt
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha256
+	$(call layout_stage,$(FINAL_DIR),flow/6_finish.tcl,ROUTE_DB=$(ROUTE_DB))
+
+# The cells' layouts are merged into the routed DEF with the platform's layer
+# map. The SRAMs have no layout and stay empty cells.
+$(FINAL_GDS): $(FINAL_DB)
+	rm -f $@
+	$(KLAYOUT) -zz -rd tech_file=$(ASAP7)/KLayout/asap7.lyt -rd def_file=$(FINAL_DIR)/$(TOP).def \
+	  -rd top_cell=$(TOP) -rd gds_file=$@ -rd empty_cells='fakeram.*' \
+	  -rd lef_files="$(LAYOUT_LEFS)" -rd cell_gds="$(LAYOUT_CELL_GDS)" \
+	  -r scripts/def_to_gds.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -n 20 $(FINAL_DIR)/gds.log; exit 1; }
+	grep -E '^(Cells|Empty)' $(FINAL_DIR)/gds.log
+	ls -l $@
 
 # Floorplan and scan targets
 floorplan-check: $(FLOORPLAN_DB) $(PLACE_DB)
@@ -79,20 +129,26 @@ floorplan-check-bad:
 	grep FAIL $(BUILD)/floorplan_check_bad.txt
 	grep -q '^FAIL bitmap1 pins face the channel' $(BUILD)/floorplan_check_bad.txt
 
-# Pictures of the placed block: the units for the documents, the congestion
-# estimate for judging a placement
+# Pictures: the placed block's units for the documents, the congestion
+# estimate for judging a placement, and the routed block
 LAYOUT_IMAGE := doc/images/placed.png
-# $(1): image, $(2): view
+ROUTED_IMAGE := doc/images/routed.png
+# $(1): image, $(2): view, $(3): DEF, $(4): resolution in um a pixel
 define layout_image
 	mkdir -p $(dir $(1))
-	FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) DEF=$(PLACE_DIR)/$(TOP)_placed.def IMAGE=$(abspath $(1)) VIEW=$(2) RESOLUTION=0.35 \
-	  $(OPENROAD_GUI) -gui scripts/layout_image.tcl > $(PLACE_DIR)/image_$(2).log 2>&1 \
-	  || { tail -n 20 $(PLACE_DIR)/image_$(2).log; exit 1; }
+	FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) DEF=$(3) IMAGE=$(abspath $(1)) VIEW=$(2) RESOLUTION=$(4) \
+	  $(OPENROAD_GUI) -gui scripts/layout_image.tcl > $(dir $(3))image_$(2).log 2>&1 \
+	  || { tail -n 20 $(dir $(3))image_$(2).log; exit 1; }
 	ls -l $(1)
 endef
 
 image: $(PLACE_DB)
-	$(call layout_image,$(LAYOUT_IMAGE),units)
+	$(call layout_image,$(LAYOUT_IMAGE),units,$(PLACE_DIR)/$(TOP)_placed.def,0.35)
 
 congestion-image: $(PLACE_DB)
-	$(call layout_image,$(PLACE_DIR)/congestion.png,congestion)
+	$(call layout_image,$(PLACE_DIR)/congestion.png,congestion,$(PLACE_DIR)/$(TOP)_placed.def,0.35)
+
+# The picture must stay under 300 kB for the README
+image-routed: $(FINAL_DB)
+	$(call layout_image,$(ROUTED_IMAGE),routed,$(FINAL_DIR)/$(TOP).def,0.45)
+	test $$(stat -c %s $(ROUTED_IMAGE)) -lt 300000

@@ -31,6 +31,12 @@ foreach macro $macro_masters {
 }
 set rc_script $platform/setRC.tcl
 
+# Timing libraries, fast corner, for hold from the clock tree on
+set fast_libs {}
+foreach lib $libs {
+  lappend fast_libs [string map {_SS_ _FF_} $lib]
+}
+
 # Cells the repairs may not use
 # DFFHQx4 has no scan twin, and the xp cells crowd the pins. RVT is read only
 # for the port driver that the constraints name, so that repairs stay on LVT
@@ -66,6 +72,34 @@ set tap_distance 25
 
 # Routing layers
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 set pin_layers_horizontal M4
 set pin_layers_vertical M5
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_width {M2:M5 *1 M6:M7 0.16}
+set trunk_spacing {M2:M5 *2 M6:M7 0.072}
+set clock_estimate_layer M5
+set sram_clock_pin clk
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_candidates 6
+
+# Timing repair after the tree
+set setup_margin 10.0
+set hold_margin 15.0
+
+# Routing
+set routing_adjustment 0.25
+set detail_bottom_layer M2
+set detail_top_layer M7
+set rcx_rules $platform/rcx_patterns.rules
+
+# Finish
+# Each threshold voltage has its own fillers, so that the implant runs on
+# unbroken beside the cells.
+set filler_masters {}
+foreach vt {L R SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

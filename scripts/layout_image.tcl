@@ -1,4 +1,4 @@
-# Picture of a layout from its DEF: the units in colours, or the congestion estimate (VIEW=congestion)
+# Picture of a layout from its DEF: the units in colours, the congestion estimate (VIEW=congestion) or the wires (VIEW=routed)
 
 source $::env(FLOW_DIR)/settings.tcl
 
@@ -17,6 +17,17 @@ if {[info exists ::env(VIEW)] && $::env(VIEW) eq "congestion"} {
   gui::set_display_controls "Instances/Macro" visible true
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
   gui::set_heatmap RUDY ShowLegend 1
+} elseif {[info exists ::env(VIEW)] && $::env(VIEW) eq "routed"} {
+  # Signal and clock wires over the cells, without the M8 and M9 straps that would hide them
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  foreach layer {M8 V8 M9 V9 Pad} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
 } else {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true

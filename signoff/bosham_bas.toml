@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/bosham_bas/synth/bosham_bas.v"
-def = "build/bosham_bas/route/final.def"
+def = "build/bosham_bas/final/bosham_bas.def"
 gds = "build/bosham_bas/final/bosham_bas.gds"
 
 [[macro]]
