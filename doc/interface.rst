@@ -510,8 +510,12 @@ Commands
 Writes to ``AP_ADDR_LO``, ``AP_ADDR_HI``, ``DURATION`` and ``SESSION_CMD`` are
 commands: they change what a frame holds, so they run only between PPDUs.
 While a command is pending, a PPDU of which no lane has accepted a beat is held
-off (its lanes keep ``lane_tready`` low at their first beat), and the command
-runs once every PPDU that had already started has sent its frame. ``reg_ack``
+off (its lanes keep ``lane_tready`` low at their first beat), unless the PPDU
+after it has already started, and the command runs once every PPDU that had
+started has sent its frame. The exception is needed because frames leave in
+PPDU order: when lane 0 alone is listed in PPDU N+1 and has finished it while
+lane 1, alone in PPDU N, has not begun, holding N off would leave the command
+waiting for frame N+1 and frame N+1 waiting for N. ``reg_ack``
 rises after it has run. A read, or a write of ``SESSION_PARAM``, runs at once.
 
 ``SESSION_CMD`` with operation 1 sets up the session: its map entry (station,

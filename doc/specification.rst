@@ -200,11 +200,15 @@ Decisions
 These were settled while the plan was reviewed and the models were written.
 
 - A pending command holds off only a PPDU of which no lane has accepted a
-  beat, and runs once every PPDU that had started has sent its frame. A rule
+  beat and whose following PPDU has not started either, and runs once every
+  PPDU that had started has sent its frame. A rule
   that waited for "no lane inside an A-MPDU" would let a setup clear a bitmap
   that a started PPDU still needs, when one lane is already in PPDU N+1 while
   another is still in N. A rule that waited for the held-off PPDU to finish
-  would deadlock.
+  would deadlock. The exception for a started following PPDU was found by
+  the message model: frames leave in PPDU order, so holding off PPDU N while
+  N+1 has started leaves the command waiting for frame N+1 and that frame
+  waiting for N.
 - A session counts as updated in a PPDU when any record for it goes to a
   bank, an old MPDU (``d >= 2048``) included. The frame header starts with the
   first such record, and the null frame is sent only after every verdict is in

@@ -2,7 +2,8 @@
 // each lane is shown its entry in the oldest buffer that lists it and that it
 // has not yet released. A buffer is freed once the assembler has read its rows,
 // its frame has been sent and every lane that it lists has released it. While
-// a command is pending, PPDUs that no lane has started are held off.
+// a command is pending, PPDUs that no lane has started are held off, unless
+// the PPDU after them has started.
 module bas_user_list
   import bas_pkg::*;
 #(
@@ -189,7 +190,8 @@ module bas_user_list
   end
 
   // The buffer being filled is the newest, unless it still holds a complete
-  // list from two PPDUs back.
+  // list from two PPDUs back. A held-off PPDU may still start once the PPDU
+  // after it has started, because that one's frame waits for its own.
   assign older = complete[fill_buffer] ? fill_buffer : !fill_buffer;
 
   // Entries towards the lanes
@@ -217,7 +219,7 @@ module bas_user_list
       entry_valid <= pick_valid;
       entry_tag <= pick;
       for (int lane = 0; lane < LANES; lane++) begin
-        entry_start_ok[lane] <= !cmd_pending || started[pick[lane]];
+        entry_start_ok[lane] <= !cmd_pending || started[pick[lane]] || (pick[lane] == older && started[!older]);
       end
     end
   end
