@@ -3,7 +3,7 @@ Bosham-BAS design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and who worked concrete cases through it. A second reading of the plan
-added four more cases (S1 to S4). Each row gives the failing case, its
+added four more cases (S1 to S4), and the message model one more (M1). Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``tb/bosham_bas_tb.sv``);
 Murphi models are described in *Bosham-BAS protocol models*.
@@ -141,3 +141,11 @@ Murphi models are described in *Bosham-BAS protocol models*.
      - 64 bits (Fragment Number code 0) for W <= 64, 256 bits (code 4)
        above.
      - Bench ``sequence`` (W = 64 and 65 give 12- and 36-byte entries).
+   * - M1
+     - Found by the message model after the S1 fix: PPDU N on lane 1 alone,
+       N+1 on lane 0 alone; lane 0 finishes N+1 before N starts, a setup
+       becomes pending, N is held off, the command waits for frame N+1 and
+       that frame waits for N.
+     - serious
+     - A held-off PPDU may start once the PPDU after it has started.
+     - Message model (deadlock); bench ``commands``.
