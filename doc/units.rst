@@ -144,9 +144,11 @@ earliest the edge after the write edge, so a bank completes one update every
 three cycles.
 
 The assembler raises ``rd_req`` with ``rd_row`` and holds them until
-``rd_grant``. The bank grants only on an edge on which its SRAM ports are free
-(the middle edge of an update, or any edge while no update or command runs),
-and presents the row to both SRAMs in the grant cycle. ``rd_valid`` pulses in
+``rd_grant``. The bank raises ``rd_grant`` in the cycle in which it sees the
+request, decoded from ``rd_req`` and registered state rather than registered
+itself, whenever the edge that ends that cycle leaves its SRAM ports free (the
+middle edge of an update, or any edge while no update or command runs), and
+presents the row to both SRAMs in the grant cycle. ``rd_valid`` pulses in
 the next cycle, with ``rd_start``, ``rd_size_m1``, ``rd_tid`` and
 ``rd_bitmap`` taken straight from the SRAM outputs; the assembler registers
 them.

@@ -4,9 +4,10 @@
 // read data with the offset, slide amount and bit to set on the next, and writes
 // both rows on the third, with the bitmap write data taken straight from the
 // shifter. The edge in the middle of an update, and every edge while no update
-// or command runs, is free for an assembler read. Setup and teardown take one
-// write edge each, and after reset the bank zeroes every window entry before it
-// raises ready.
+// or command runs, is free for an assembler read, which we grant in the cycle we
+// see it and steer onto the SRAM pins through the address mux. Setup and
+// teardown take one write edge each, and after reset the bank zeroes every
+// window entry before it raises ready.
 
 module bas_bank
   import bas_pkg::*;
@@ -68,7 +69,7 @@ module bas_bank
   logic in_ready_q;
   logic phase_read;
   logic phase_middle;
-  logic rd_grant_q;
+  logic read_slot;
   logic rd_valid_q;
   logic cmd_done_q;
   logic retire_q;
@@ -107,7 +108,6 @@ module bas_bank
                      | phase_middle
                      | retire_q
                      | cmd_done_q
-                     | rd_grant_q
                      | rd_valid_q;
 
   // The read data register has a gate of its own, open on middle edges. Like the
@@ -169,7 +169,11 @@ module bas_bank
   assign pipeline_free = !phase_read && !phase_middle;
   assign start_command = cmd_valid && !cmd_done_q && ready_q && pipeline_free && !take_update;
   assign next_free = pipeline_free && !take_update && !start_command;
-  assign grant_read = rd_req && !rd_grant_q && ready_q && (phase_read || next_free);
+
+  // The read slot flag marks a cycle whose edge leaves both SRAM ports free. It
+  // is registered, so the grant is one gate from rd_req and the address mux
+  // select never waits on the request.
+  assign grant_read = rd_req && read_slot;
 
   // Control registers
   always_ff @(posedge gated_clk) begin
@@ -179,7 +183,7 @@ module bas_bank
       in_ready_q <= 1'b0;
       phase_read <= 1'b0;
       phase_middle <= 1'b0;
-      rd_grant_q <= 1'b0;
+      read_slot <= 1'b0;
       rd_valid_q <= 1'b0;
       cmd_done_q <= 1'b0;
       retire_q <= 1'b0;
@@ -198,8 +202,8 @@ module bas_bank
                  && (phase_middle || next_free);
       phase_read <= take_update;
       phase_middle <= phase_read;
-      rd_grant_q <= grant_read;
-      rd_valid_q <= rd_grant_q;
+      read_slot <= ready_next && !take_update && !phase_middle && !start_command;
+      rd_valid_q <= grant_read;
       cmd_done_q <= start_command;
       retire_q <= phase_middle;
       ev_behind_q <= phase_middle && read_valid && behind;
@@ -213,21 +217,17 @@ module bas_bank
         addr_q <= cmd_row;
       end else if (phase_middle) begin
         addr_q <= row_q;
-      end else begin
-        addr_q <= rd_row;
       end
 
       win_ce_q <= (clearing && !clear_last)
                || take_update
                || start_command
-               || grant_read
                || (phase_middle && read_valid && slide);
       win_we_q <= (clearing && !clear_last)
                || start_command
                || (phase_middle && read_valid && slide);
       bmp_ce_q <= take_update
                || (start_command && cmd_setup)
-               || grant_read
                || (phase_middle && read_valid && !behind);
       bmp_we_q <= (start_command && cmd_setup)
                || (phase_middle && read_valid && !behind);
@@ -289,7 +289,7 @@ module bas_bank
   assign retire_lane = lane_q;
   assign ev_behind_window = ev_behind_q;
   assign ev_no_session = ev_no_session_q;
-  assign rd_grant = rd_grant_q;
+  assign rd_grant = grant_read;
   assign rd_valid = rd_valid_q;
   assign rd_start = win_rdata[WIN_START_LSB +: SN_BITS];
   assign rd_size_m1 = win_rdata[WIN_SIZE_LSB +: 8];
@@ -298,12 +298,14 @@ module bas_bank
   assign cmd_done = cmd_done_q;
   assign ready = ready_q;
 
-  assign win_ce = win_ce_q;
+  // SRAM pins, the assembler read merged in. No registered access shares a
+  // cycle with the read slot, so the write enables need no gating.
+  assign win_ce = win_ce_q || grant_read;
   assign win_we = win_we_q;
-  assign win_addr = addr_q;
+  assign win_addr = read_slot ? rd_row : addr_q;
   assign win_wdata = win_wdata_q;
-  assign bmp_ce = bmp_ce_q;
+  assign bmp_ce = bmp_ce_q || grant_read;
   assign bmp_we = bmp_we_q;
-  assign bmp_addr = addr_q;
+  assign bmp_addr = read_slot ? rd_row : addr_q;
 
 endmodule

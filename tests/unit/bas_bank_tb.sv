@@ -253,12 +253,16 @@ module bas_bank_tb;
     end
   end
 
-  // Assembler read agent
+  // Assembler read agent. It drives from the clock edge, as the assembler's
+  // request register does, so that a new request can follow a grant at once.
   int read_queue [$];
-  int read_state = 0;
+  int read_gap_percent = 0;
   int read_request_cycle = 0;
   int read_latency_max = 0;
   int reads_done = 0;
+  int grant_cycles [$];
+  bit read_landing = 1'b0;
+  logic [5:0] read_landing_row;
   logic [27:0] read_expect_entry;
   logic [255:0] read_expect_bitmap;
   bit read_expect_bitmap_known;
@@ -268,30 +272,33 @@ module bas_bank_tb;
   int watch_grant_delay = -1;
   int watch_retire_cycle = 0;
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
-      rd_req = 1'b0;
-      read_state = 0;
+      rd_req <= 1'b0;
+      read_landing = 1'b0;
       read_queue.delete();
     end else begin
-      if (read_state == 2) begin
+      // Data of the read granted on the previous edge
+      if (read_landing) begin
         check(rd_valid === 1'b1, "rd_valid in the cycle after the grant");
-        check(win_rdata === read_expect_entry, $sformatf("window entry of row %0d", rd_row));
+        check(win_rdata === read_expect_entry, $sformatf("window entry of row %0d", read_landing_row));
         check(rd_start === read_expect_entry[11:0] && rd_size_m1 === read_expect_entry[19:12]
               && rd_tid === read_expect_entry[24:21], "read fields");
         if (read_expect_bitmap_known) begin
-          check(rd_bitmap === read_expect_bitmap, $sformatf("bitmap of row %0d", rd_row));
+          check(rd_bitmap === read_expect_bitmap, $sformatf("bitmap of row %0d", read_landing_row));
         end
         reads_done++;
-        rd_req = 1'b0;
-        read_state = 0;
       end
+      read_landing = 1'b0;
 
-      if (read_state == 1 && rd_grant) begin
-        read_state = 2;
+      // Grant on this edge
+      if (rd_req && rd_grant) begin
+        read_landing = 1'b1;
+        read_landing_row = rd_row;
         read_expect_entry = ref_entry[rd_row];
         read_expect_bitmap = ref_bitmap[rd_row];
         read_expect_bitmap_known = ref_bitmap_known[rd_row];
+        grant_cycles.push_back(cycle);
         if (cycle - read_request_cycle > read_latency_max) begin
           read_latency_max = cycle - read_request_cycle;
         end
@@ -300,18 +307,21 @@ module bas_bank_tb;
         end
       end
 
-      if (read_state == 0 && watch_armed && retire && retire_lane == watch_lane) begin
-        rd_req = 1'b1;
-        rd_row = 6'(watch_row);
-        read_state = 1;
-        read_request_cycle = cycle;
-        watch_retire_cycle = cycle;
-        watch_armed = 1'b0;
-      end else if (read_state == 0 && read_queue.size() > 0) begin
-        rd_req = 1'b1;
-        rd_row = 6'(read_queue.pop_front());
-        read_state = 1;
-        read_request_cycle = cycle;
+      // Next request, on the grant edge or while none is up
+      if (!rd_req || rd_grant) begin
+        if (watch_armed && retire && retire_lane == watch_lane) begin
+          rd_req <= 1'b1;
+          rd_row <= 6'(watch_row);
+          read_request_cycle = cycle + 1;
+          watch_retire_cycle = cycle;
+          watch_armed = 1'b0;
+        end else if (read_queue.size() > 0 && $urandom_range(99) >= read_gap_percent) begin
+          rd_req <= 1'b1;
+          rd_row <= 6'(read_queue.pop_front());
+          read_request_cycle = cycle + 1;
+        end else begin
+          rd_req <= 1'b0;
+        end
       end
     end
   end
@@ -320,6 +330,8 @@ module bas_bank_tb;
   int monitor_errors = 0;
   int middle_grants = 0;
   int idle_grants = 0;
+  int back_to_back_grants = 0;
+  int update_edge_requests = 0;
   bit rd_grant_last = 1'b0;
   bit cmd_active = 1'b0;
 
@@ -330,29 +342,44 @@ module bas_bank_tb;
 
   always @(negedge clk) begin
     if (rst_n && dut.rst_local_n) begin
-      // Reads only on free edges
-      if (rd_grant) begin
-        bit accepted_one_ago;
-        bit accepted_three_ago;
+      // Reads on every free edge with a request, and on no other
+      begin
+        bit read_edge;
+        bit middle_edge;
+        bit write_edge;
+        bit free_edge;
 
-        accepted_one_ago = accept_cycles.size() > 0 && accept_cycles[$] == cycle - 1;
-        accepted_three_ago = 1'b0;
+        read_edge = 1'b0;
+        middle_edge = 1'b0;
+        write_edge = 1'b0;
         foreach (accept_cycles[i]) begin
-          if (accept_cycles[i] == cycle - 3) begin
-            accepted_three_ago = 1'b1;
-          end
-          if (accept_cycles[i] == cycle - 2) begin
+          read_edge |= accept_cycles[i] == cycle - 1;
+          middle_edge |= accept_cycles[i] == cycle - 2;
+          write_edge |= accept_cycles[i] == cycle - 3;
+        end
+        free_edge = ready && !read_edge && !write_edge && !cmd_done;
+
+        if (rd_req && (read_edge || write_edge)) begin
+          update_edge_requests++;
+        end
+        if (rd_grant) begin
+          if (middle_edge) begin
             middle_grants++;
           end
-        end
-        if (!(accept_cycles.size() > 0 && accept_cycles[$] >= cycle - 3)) begin
-          idle_grants++;
-        end
-        if (!(win_ce && !win_we && bmp_ce && !bmp_we && win_addr == rd_row && bmp_addr == rd_row)) begin
-          monitor_fail("SRAM pins do not carry the granted read");
-        end
-        if (accepted_one_ago || accepted_three_ago || cmd_done || !ready || !rd_req || rd_grant_last) begin
-          monitor_fail("read granted on an edge that is not free");
+          if (!(accept_cycles.size() > 0 && accept_cycles[$] >= cycle - 3)) begin
+            idle_grants++;
+          end
+          if (rd_grant_last) begin
+            back_to_back_grants++;
+          end
+          if (!(win_ce && !win_we && bmp_ce && !bmp_we && win_addr == rd_row && bmp_addr == rd_row)) begin
+            monitor_fail("SRAM pins do not carry the granted read");
+          end
+          if (!free_edge || !rd_req) begin
+            monitor_fail("read granted on an edge that is not free");
+          end
+        end else if (rd_req && free_edge) begin
+          monitor_fail("read refused on a free edge");
         end
       end
       if (rd_valid !== rd_grant_last) begin
@@ -421,7 +448,7 @@ module bas_bank_tb;
 
     guard = 0;
     while ((record_queue.size() > 0 || in_valid || retire_queue.size() > 0 || read_queue.size() > 0
-            || read_state != 0) && guard < 5000) begin
+            || rd_req || read_landing) && guard < 5000) begin
       @(negedge clk);
       guard++;
     end
@@ -544,11 +571,33 @@ module bas_bank_tb;
       read_queue.push_back(row);
     end
     idle_grants = 0;
+    back_to_back_grants = 0;
     read_latency_max = 0;
+    grant_cycles.delete();
     drain();
     check(reads_done == 65, "every row read after the clear");
     check(idle_grants == 64, "idle reads granted on idle edges");
-    check(read_latency_max == 1, "idle read granted in the cycle after the request");
+    check(read_latency_max == 0, "idle read granted in the cycle of its request");
+    check(grant_cycles.size() == 64 && grant_cycles[$] - grant_cycles[0] == 63,
+          "64 idle reads granted on 64 consecutive edges");
+    check(back_to_back_grants == 63, $sformatf("%0d back-to-back grants, expected 63", back_to_back_grants));
+
+    // One update inside a stream of reads takes exactly its read and write edges
+    for (int i = 0; i < 12; i++) begin
+      read_queue.push_back(40 + i);
+    end
+    grant_cycles.delete();
+    update_edge_requests = 0;
+    middle_grants = 0;
+    wait_cycles(3);
+    send(30, 12'd1, 4'd6);
+    drain();
+    check(last_outcome == OUT_NONE, "update of a row never set up");
+    check(grant_cycles.size() == 12 && grant_cycles[$] - grant_cycles[0] == 13,
+          "twelve reads around one update in 14 cycles");
+    check(update_edge_requests == 2, $sformatf("%0d requests held over update edges, expected 2",
+                                               update_edge_requests));
+    check(middle_grants == 1, "read on the middle edge of the update");
 
     // Clock gate stops when idle
     wait_cycles(4);
@@ -620,12 +669,14 @@ module bas_bank_tb;
     end
     read_latency_max = 0;
     middle_grants = 0;
+    update_edge_requests = 0;
     drain();
     span = accept_cycles[$] - accept_cycles[0];
     check(accept_cycles.size() == 60, "60 records taken");
     check(span == 3 * 59, $sformatf("60 back-to-back updates in %0d cycles, expected %0d", span, 3 * 59));
     check(middle_grants >= 35, $sformatf("%0d reads on middle edges", middle_grants));
-    check(read_latency_max <= 3, $sformatf("read waits at most 3 cycles, saw %0d", read_latency_max));
+    check(read_latency_max <= 2, $sformatf("read waits at most 2 cycles, saw %0d", read_latency_max));
+    check(update_edge_requests >= 40, $sformatf("%0d requests held over update edges", update_edge_requests));
     for (int i = 0; i < 8; i++) begin
       read_queue.push_back(random_rows[i]);
     end
@@ -642,6 +693,7 @@ module bas_bank_tb;
 
     // Random traffic with gaps, idle-edge reads
     gap_percent = 40;
+    read_gap_percent = 30;
     for (int i = 0; i < 200; i++) begin
       int row;
       logic [11:0] start;
@@ -653,12 +705,15 @@ module bas_bank_tb;
       end else begin
         send(row, start + 12'($urandom_range(600)), 4'(i));
       end
-      if (i % 5 == 0) begin
+      if (i % 2 == 0) begin
         read_queue.push_back(40 + $urandom_range(7));
       end
     end
+    back_to_back_grants = 0;
     drain();
+    check(back_to_back_grants > 0, "back-to-back reads between random updates");
     gap_percent = 0;
+    read_gap_percent = 0;
     for (int i = 0; i < 8; i++) begin
       read_queue.push_back(random_rows[i]);
     end
