@@ -95,7 +95,7 @@ module bas_ba_asm_tb;
   // Knobs
   int ready_percent = 100;
   int busy_percent = 0;
-  bit comb_grant = 1'b0;
+  bit comb_grant = 1'b1;
   bit latency_banks = 1'b0;
   int latency_origin = 0;
 
@@ -131,7 +131,13 @@ module bas_ba_asm_tb;
   int frames_seen = 0;
   logic [BANKS-1:0] grant_q = '0;
   logic [BANKS-1:0] free_now = '1;
+  int grants = 0;
+  int back_to_back_grants = 0;
+  bit granted_last = 1'b0;
 
+  // The bank grants in the cycle of the request on a free edge. The registered
+  // form, one read in two cycles at best, only checks that a slower grant is
+  // also handled.
   assign rd_grant = comb_grant ? (rd_req & free_now) : grant_q;
 
   // Frame capture
@@ -333,6 +339,13 @@ module bas_ba_asm_tb;
     // Read requests and bank answers
     if (live) begin
       check($countones(rd_req) <= 1, "one read request at a time");
+      if ((rd_req & rd_grant) != '0) begin
+        grants++;
+        if (granted_last) begin
+          back_to_back_grants++;
+        end
+      end
+      granted_last = (rd_req & rd_grant) != '0;
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       if (live && rd_grant[bank]) begin
@@ -631,34 +644,32 @@ module bas_ba_asm_tb;
     end
     ready_percent = 100;
     busy_percent = 0;
-    comb_grant = 1'b0;
+    comb_grant = 1'b1;
 
-    // Throughput: every entry ready together, 36-byte and 12-byte entries
+    // Throughput from idle banks: every entry ready together, 36-byte and 12-byte entries
     for (int wide = 1; wide >= 0; wide--) begin
-      for (int grant_style = 0; grant_style < 2; grant_style++) begin
-        comb_grant = grant_style[0];
-        plan = new_plan();
-        for (int lane = 0; lane < LANES; lane++) begin
-          for (int tid = 0; tid < (wide ? 1 : 4); tid++) begin
-            touch(plan, lane, tid, wide ? 255 : 63);
-          end
-          plan_done_time[plan][lane] = 20;
-          plan_drain_time[plan][lane] = 20;
+      plan = new_plan();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int tid = 0; tid < (wide ? 1 : 4); tid++) begin
+          touch(plan, lane, tid, wide ? 255 : 63);
         end
-        commit_plan();
-        run_until_sent(600, finished);
-        beats = last_frame_beats - 2;
-        span = last_frame_edge - last_frame_third + 1;
-        $display("throughput, %s entries, %s grant: %0d beats after the header in %0d cycles",
-                 wide ? "36-byte" : "12-byte", comb_grant ? "same-cycle" : "registered", beats, span);
-        if (wide || comb_grant) begin
-          check(span == beats, "one beat per cycle once entry data is ready");
-        end else begin
-          check(span <= beats * 4 / 3 + 2, "one entry per two cycles from a bank with a registered grant");
-        end
+        plan_done_time[plan][lane] = 20;
+        plan_drain_time[plan][lane] = 20;
+      end
+      commit_plan();
+      grants = 0;
+      back_to_back_grants = 0;
+      run_until_sent(600, finished);
+      beats = last_frame_beats - 2;
+      span = last_frame_edge - last_frame_third + 1;
+      $display("throughput, %s entries: %0d beats after the header in %0d cycles, %0d reads, %0d of them on the edge after a grant",
+               wide ? "36-byte" : "12-byte", beats, span, grants, back_to_back_grants);
+      check(span == beats, "one beat per cycle once entry data is ready");
+      check(grants == LANES * (wide ? 1 : 4), "one read per entry");
+      if (!wide) begin
+        check(back_to_back_grants >= grants / 3, "a new request follows a grant at once");
       end
     end
-    comb_grant = 1'b0;
 
     // Latency: eight W = 256 sessions in bank 0, every lane ending together
     plan = new_plan();
