@@ -26,6 +26,7 @@ package bas_ref_model;
 
   // Delimiter CRC-8 (x^8 + x^2 + x + 1), bit 0 of f first
   function automatic logic [7:0] delimiter_crc(logic [15:0] f);
+    /* verilator no_inline_task */
     logic [7:0] c;
     logic feedback;
     c = 8'hFF;
@@ -40,17 +41,20 @@ package bas_ref_model;
   endfunction
 
   function automatic logic [31:0] delimiter_word(int length, bit eof);
+    /* verilator no_inline_task */
     logic [15:0] f;
     f = {length[13:0], 1'b0, eof};
     return {DELIMITER_SIGNATURE, delimiter_crc(f), f};
   endfunction
 
   function automatic bit delimiter_valid(logic [31:0] word);
+    /* verilator no_inline_task */
     return word[31:24] == DELIMITER_SIGNATURE && word[23:16] == delimiter_crc(word[15:0]);
   endfunction
 
   // CRC-32 register, reflected 0xEDB88320, no final inversion
   function automatic logic [31:0] crc32_register(octets_t bytes);
+    /* verilator no_inline_task */
     logic [31:0] c;
     c = 32'hFFFFFFFF;
     foreach (bytes[n]) begin
@@ -64,15 +68,18 @@ package bas_ref_model;
 
   // FCS to append, least significant byte first
   function automatic logic [31:0] fcs_value(octets_t bytes);
+    /* verilator no_inline_task */
     return ~crc32_register(bytes);
   endfunction
 
   function automatic bit fcs_good(octets_t bytes);
+    /* verilator no_inline_task */
     return crc32_register(bytes) == FCS_RESIDUE;
   endfunction
 
   // Slide rule
   function automatic int sn_distance(logic [11:0] sn, logic [11:0] start);
+    /* verilator no_inline_task */
     logic [11:0] d;
     d = sn - start;
     return int'(d);
@@ -155,6 +162,7 @@ package bas_ref_model;
 
   // Recompute the FCS after a header change
   function automatic octets_t refresh_fcs(octets_t bytes);
+    /* verilator no_inline_task */
     octets_t body;
     logic [31:0] fcs;
     body = bytes[0:bytes.size() - 5];
@@ -176,15 +184,8 @@ package bas_ref_model;
     endfunction
 
     function void subframe(octets_t mpdu, bit eof = 0);
-      logic [31:0] value;
       word(delimiter_word(mpdu.size(), eof));
-      for (int i = 0; i < mpdu.size(); i += 4) begin
-        value = '0;
-        for (int b = 0; b < 4 && i + b < mpdu.size(); b++) begin
-          value[8*b +: 8] = mpdu[i + b];
-        end
-        word(value);
-      end
+      raw(mpdu);
     endfunction
 
     // The final subframe may end in its last byte, with no pad
@@ -194,6 +195,18 @@ package bas_ref_model;
       rest = mpdu.size() % 4;
       if (rest != 0) begin
         keep[keep.size() - 1] = 4'((1 << rest) - 1);
+      end
+    endfunction
+
+    // Bytes as they stand, with no delimiter
+    function void raw(octets_t bytes);
+      logic [31:0] value;
+      for (int i = 0; i < bytes.size(); i += 4) begin
+        value = '0;
+        for (int b = 0; b < 4 && i + b < bytes.size(); b++) begin
+          value[8*b +: 8] = bytes[i + b];
+        end
+        word(value);
       end
     endfunction
 
@@ -238,9 +251,93 @@ package bas_ref_model;
       done_beat = 0;
       last_mpdu_beat = NONE;
     endfunction
+
+    function void parse(words_t data, keeps_t keep, logic [47:0] ta);
+      mpdu_outcome outcome;
+      octets_t bytes;
+      int beats;
+      int beat;
+      bit hunting;
+      bit done;
+      int length;
+      int words;
+
+      beats = data.size();
+      beat = 0;
+      hunting = 0;
+      done = 0;
+      while (beat < beats && !done) begin
+        // Pad octets or an empty beat where a delimiter is expected
+        if (keep[beat] != 4'hF) begin
+          beat++;
+          continue;
+        end
+
+        if (!delimiter_valid(data[beat])) begin
+          if (!hunting) begin
+            delimiter_errors++;
+          end
+          hunting = 1;
+          beat++;
+          continue;
+        end
+        hunting = 0;
+
+        length = int'(data[beat][15:2]);
+        if (length == 0) begin
+          if (data[beat][0]) begin
+            done = 1;
+            done_beat = beat;
+          end
+          beat++;
+          continue;
+        end
+
+        mpdus++;
+        words = (length + 3) / 4;
+        bytes = {};
+        for (int w = 1; w <= words && beat + w < beats; w++) begin
+          for (int b = 0; b < keep_count(keep[beat + w]) && bytes.size() < length; b++) begin
+            bytes.push_back(data[beat + w][8*b +: 8]);
+          end
+        end
+
+        if (bytes.size() < length) begin
+          // Cut short by tlast
+          outcome = new();
+          outcome.verdict = VERDICT_FCS_ERROR;
+          outcome.length = length;
+          outcome.tid = 0;
+          outcome.sn = '0;
+          outcome.last_beat = beats - 1;
+          fcs_errors++;
+          outcomes.push_back(outcome);
+          last_mpdu_beat = beats - 1;
+          beat = beats;
+          continue;
+        end
+
+        outcome = judge_mpdu(bytes, ta);
+        outcome.last_beat = beat + words;
+        if (outcome.verdict == VERDICT_FCS_ERROR) begin
+          fcs_errors++;
+        end
+        if (outcome.verdict == VERDICT_TA_MISMATCH) begin
+          ta_mismatches++;
+        end
+        outcomes.push_back(outcome);
+        last_mpdu_beat = beat + words;
+        beat = beat + words + 1;
+      end
+
+      if (!done) begin
+        done_beat = beats - 1;
+      end
+    endfunction
   endclass
 
   function automatic int keep_count(logic [3:0] keep);
+    /* verilator no_inline_task */
     case (keep)
       4'h1: return 1;
       4'h3: return 2;
@@ -252,6 +349,7 @@ package bas_ref_model;
 
   // Verdict of a complete MPDU before the map lookup
   function automatic mpdu_outcome judge_mpdu(octets_t bytes, logic [47:0] ta);
+    /* verilator no_inline_task */
     mpdu_outcome outcome;
     logic [15:0] fc;
     int header;
@@ -293,90 +391,8 @@ package bas_ref_model;
   // Split a PSDU into delimiters and MPDUs; the final beat carries tlast
   function automatic lane_outcome parse_lane(words_t data, keeps_t keep, logic [47:0] ta);
     lane_outcome lane;
-    mpdu_outcome outcome;
-    octets_t bytes;
-    int beats;
-    int beat;
-    bit hunting;
-    bit done;
-    int length;
-    int words;
-    int available;
-
     lane = new();
-    beats = data.size();
-    beat = 0;
-    hunting = 0;
-    done = 0;
-    while (beat < beats && !done) begin
-      // Pad octets or an empty beat where a delimiter is expected
-      if (keep[beat] != 4'hF) begin
-        beat++;
-        continue;
-      end
-
-      if (!delimiter_valid(data[beat])) begin
-        if (!hunting) begin
-          lane.delimiter_errors++;
-        end
-        hunting = 1;
-        beat++;
-        continue;
-      end
-      hunting = 0;
-
-      length = int'(data[beat][15:2]);
-      if (length == 0) begin
-        if (data[beat][0]) begin
-          done = 1;
-          lane.done_beat = beat;
-        end
-        beat++;
-        continue;
-      end
-
-      lane.mpdus++;
-      words = (length + 3) / 4;
-      bytes = {};
-      available = 0;
-      for (int w = 1; w <= words && beat + w < beats; w++) begin
-        for (int b = 0; b < keep_count(keep[beat + w]) && bytes.size() < length; b++) begin
-          bytes.push_back(data[beat + w][8*b +: 8]);
-        end
-        available = w;
-      end
-
-      if (bytes.size() < length) begin
-        // Cut short by tlast
-        outcome = new();
-        outcome.verdict = VERDICT_FCS_ERROR;
-        outcome.length = length;
-        outcome.tid = 0;
-        outcome.sn = '0;
-        outcome.last_beat = beats - 1;
-        lane.fcs_errors++;
-        lane.outcomes.push_back(outcome);
-        lane.last_mpdu_beat = beats - 1;
-        beat = beats;
-        continue;
-      end
-
-      outcome = judge_mpdu(bytes, ta);
-      outcome.last_beat = beat + words;
-      if (outcome.verdict == VERDICT_FCS_ERROR) begin
-        lane.fcs_errors++;
-      end
-      if (outcome.verdict == VERDICT_TA_MISMATCH) begin
-        lane.ta_mismatches++;
-      end
-      lane.outcomes.push_back(outcome);
-      lane.last_mpdu_beat = beat + words;
-      beat = beat + words + 1;
-    end
-
-    if (!done) begin
-      lane.done_beat = beats - 1;
-    end
+    lane.parse(data, keep, ta);
     return lane;
   endfunction
 
