@@ -55,7 +55,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=contention +seed=3",
+      "+test=sequence +seed=4",
+      "+test=errors +seed=5",
+      "+test=lists +seed=6",
+      "+test=sessions +seed=7",
+      "+test=commands +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=reg_reset +seed=10",
+      "+test=backpressure +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
