@@ -78,9 +78,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
-      "constraints/bosham_bas_func.sdc"
+      "constraints/bosham_bas_func.sdc",
+      "constraints/bosham_bas_scan_shift.sdc"
     ]
   },
   "goal": {
