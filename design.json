@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/bosham_bas_func.sdc",
-      "constraints/bosham_bas_scan_shift.sdc"
+      "constraints/bosham_bas_func.sdc"
     ]
   },
   "goal": {
