@@ -70,8 +70,10 @@ foreach iterm [$trunk getITerms] {
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a leaf buffer at its clock pin, fed from a branch of the
-# ungated tree. Of the branches nearest the pin, the one that brings the pin
-# closest to the mean register arrival at the slow corner is kept.
+# ungated tree. Every such branch is tried, and the one that brings the pin
+# closest to the mean register arrival at the slow corner is kept. The
+# nearest branches alone left the north bank's SRAMs 30 ps early, since the
+# bank channels hold only gated registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
@@ -127,18 +129,6 @@ set index 0
 foreach iterm $sram_pins {
   set sram [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set ranked {}
-  foreach branch $branches {
-    lassign $branch net loads
-    set distance 1e12
-    foreach load $loads {
-      lassign [$load getLocation] x y
-      set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
-    }
-    lappend ranked [list $distance $net]
-  }
-  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_candidates - 1}]]
-
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
@@ -149,18 +139,23 @@ foreach iterm $sram_pins {
   set pin [get_pins -of_objects [get_cells [$sram getName]] -filter "name == $sram_clock_pin"]
 
   set best ""
-  foreach candidate $ranked {
-    lassign $candidate distance branch
+  foreach candidate $branches {
+    lassign $candidate branch loads
     [$buffer findITerm A] connect $branch
     estimate_parasitics -placement
     set gap [expr {abs([slow_arrival $pin] - $register_mean)}]
     if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $branch $distance]
+      set best [list $gap $branch $loads]
     }
     [$buffer findITerm A] disconnect
   }
-  lassign $best gap branch distance
+  lassign $best gap branch loads
   [$buffer findITerm A] connect $branch
+  set distance 1e12
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+  }
   puts [format "SRAM clock %s: %s on %s, %.1f um from its loads, %.1f ps from the mean" \
     [$sram getName] [$buffer getName] [$branch getName] [expr {$distance / $dbu}] $gap]
   incr index

@@ -84,7 +84,6 @@ set trunk_spacing {M2:M5 *2 M6:M7 0.072}
 set clock_estimate_layer M5
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_clock_candidates 6
 
 # Timing repair after the tree
 set setup_margin 10.0
