@@ -608,9 +608,16 @@ module bas_lane_rx
     if (done_set) begin
       done_next[run_tag] = 1'b1;
     end
+    // Session byte by TID compare: a variable part-select on the left-hand
+    // side comes out of Yosys as a negative-offset shift that Verilator misreads
+    // in the written netlist, so the mutant runs would model a different lane.
     if (record_push) begin
       touch_mask_next[run_tag][lookup_tid_q] = 1'b1;
-      touch_session_next[run_tag][8*lookup_tid_q +: 8] = lookup_session_q;
+      for (int tid = 0; tid < 8; tid++) begin
+        if (lookup_tid_q == 3'(tid)) begin
+          touch_session_next[run_tag][8*tid +: 8] = lookup_session_q;
+        end
+      end
     end
   end
 
