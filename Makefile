@@ -46,3 +46,14 @@ ci:
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# Full sign-off from a clean checkout: every stage to GDS, the sign-off tool,
+# then the project's own checks of what it does not measure
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SUBMAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
+
+signoff: finish
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SUBMAKE) --no-print-directory limits-check scan-sim xprop floorplan-check || status=1; \
+	exit $$status
