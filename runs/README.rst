@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at the slow
+corner with 5% OCV and the 35 ps uncertainty, hold at the fast corner;
+before the clock tree, clocks are ideal. Area is the design area with the
+SRAMs and taps. The record of each run is the file named in the first
+column. ``signoff.csv`` holds the figures of the last whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS 820 / 850 MHz (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+   * - ``first_synthesis.rst``
+     - synthesis, 51,717 cells
+     - +46 / +3 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 15,098
+   * - ``01_first_placement.rst`` (RVT allowed)
+     - detailed placement
+     - +67.6 / +24.6
+     - 0
+     - +20.2 (SS, ideal clocks)
+     - not routed
+     - not routed
+     - 16,624
+   * - ``01_first_placement.rst``
+     - detailed placement
+     - +94.7 / +51.7
+     - 0
+     - +21.0 (SS, ideal clocks)
+     - not routed
+     - not routed
+     - 16,507
+   * - ``02_clock_tree_and_routing.rst`` (first try)
+     - detailed route
+     - +115.2 / +72.2
+     - 0
+     - -0.7
+     - 0 (5,908 at the first global route)
+     - 8
+     - 16,969
+   * - ``02_clock_tree_and_routing.rst``
+     - detailed route, GDS
+     - +86.4 / +43.4 (sign-off +94.4 at 820 MHz)
+     - 0
+     - +11.2 (sign-off +11.8)
+     - 0 (3,888 at the first global route)
+     - 0
+     - 17,066
