@@ -43,7 +43,17 @@ read_sdc $::env(SDC)
 report_timing_at $reports global_850MHz
 unset ::CORE_PERIOD_PS
 read_sdc $::env(SDC)
+estimate_parasitics -global_routing
 write_guides $reports/${design}.guide
+
+# Detailed routing starts only from met timing at the base period. Global
+# routing has already stopped if any overflow was left.
+foreach side {max min} {
+  with_output_to_variable text [list report_worst_slack -$side -digits 3]
+  if {![regexp {worst slack \S+ ([-0-9.]+)} $text -> slack] || $slack < 0} {
+    error "the global route misses timing ($side slack: [string trim $text]), see $reports/summary_global_820MHz.rpt"
+  }
+}
 
 # Detailed route
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $detail_bottom_layer \
