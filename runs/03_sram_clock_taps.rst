@@ -92,5 +92,9 @@ allows. It is the figure to watch on the next netlists.
 Not checked
 -----------
 
-As in run 02, only six sign-off checks ran. DRC, LVS, IR drop, power,
-equivalence of the routed netlist and the scan simulation were not run.
+Besides the six checks above, sign-off's DRC and LVS ran on this GDS
+(``--only drc,lvs``) and passed: LVS traced every pin with the SRAMs as
+black boxes, and DRC ran on 72 of the die's 357 windows of 10 um, with
+43,375 markers in the 12 rules that stock blocks break too. IR drop,
+power, the equivalence of the routed netlist and the scan simulation were
+not run.

@@ -58,3 +58,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0 (3,888 at the first global route)
      - 0
      - 17,066
+   * - ``03_sram_clock_taps.rst``
+     - detailed route, GDS
+     - +124.7 / +81.7 (sign-off +141.5 / +98.5)
+     - 0
+     - +11.2 (sign-off +11.5)
+     - 0 (2,138 at the first global route)
+     - 0
+     - 17,096
