@@ -24,7 +24,7 @@ SYNTH_DIR := $(BUILD_TOP)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS := $(RTL) $(SYNTH_SDC) tools/synth.tcl scripts/unit_cells.py $(SYNTH_LIBS)
 
-.PHONY: synth synth-inputs eqcheck eqcheck-synth eqcheck-place
+.PHONY: synth synth-inputs eqcheck eqcheck-synth eqcheck-place eqcheck-final
 
 synth: $(SYNTH_NETLIST)
 
@@ -59,6 +59,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 EQ_REF_LIBS := $(SYNTH_LVT_LIBS) $(SYNTH_SLVT_LIBS) $(SYNTH_MACRO_LIBS)
 EQ_LIBS := $(SYNTH_LVT_LIBS) $(SYNTH_SLVT_LIBS) $(call vt_libs,RVT) $(SYNTH_MACRO_LIBS)
 PLACED_NETLIST := $(BUILD_TOP)/place/$(TOP)_placed.v
+FINAL_NETLIST := $(BUILD_TOP)/final/$(TOP).v
 
 eqcheck: eqcheck-synth $(if $(wildcard flow/flow.mk),eqcheck-place)
 
@@ -103,3 +104,8 @@ eqcheck-synth: $(SYNTH_NETLIST)
 eqcheck-place: place $(SYNTH_NETLIST)
 	test -s $(PLACED_NETLIST)
 	$(call eqcheck_run,$(BUILD)/h_syn/eqcheck_place,$(PLACED_NETLIST),scan_out,scan_en: 0)
+
+# The routed netlist, left out of make eqcheck because it needs the whole layout flow
+eqcheck-final: finish $(SYNTH_NETLIST)
+	test -s $(FINAL_NETLIST)
+	$(call eqcheck_run,$(BUILD)/h_syn/eqcheck_final,$(FINAL_NETLIST),scan_out,scan_en: 0)
