@@ -19,8 +19,8 @@ set reports $::env(RESULTS)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# The platform prices clock wires at 51 ohm/um, but the tree runs on M5 and
-# above at 19 or less. The higher value would make the builder stack buffers.
+# The platform prices clock wires at 51 ohm/um, three times M5's 19, which
+# would make the builder stack buffers. Clock wires are estimated as M5.
 set_wire_rc -clock -layer $clock_estimate_layer
 
 # SRAM clock pins off the tree
@@ -36,8 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 # Register tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 # Trunk
 # The root buffer stands at the clock pin on the south edge, and its net runs
