@@ -94,6 +94,7 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha256
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	$(call layout_stage,$(ROUTE_DIR),flow/5_route.tcl,CTS_DB=$(CTS_DB))
 	cat $(ROUTE_DIR)/area.rpt $(ROUTE_DIR)/vt_share.rpt $(ROUTE_DIR)/summary_820MHz.rpt $(ROUTE_DIR)/summary_850MHz.rpt
+	echo "Router markers: $$(grep -c '^violation type' $(ROUTE_DIR)/drc.rpt || true)"
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
 	$(call layout_stage,$(FINAL_DIR),flow/6_finish.tcl,ROUTE_DB=$(ROUTE_DB))
