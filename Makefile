@@ -13,6 +13,7 @@ all: place
 # Tool-specific rules
 -include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
+-include flow/handoff.mk
 -include model/murphi/model.mk
 -include tests/checks.mk
 
