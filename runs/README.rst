@@ -66,3 +66,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0 (2,138 at the first global route)
      - 0
      - 17,096
+   * - ``04_routed_base_d8cfa2df.rst``
+     - detailed route, GDS
+     - +124.7 / +81.7 (sign-off +133.4 / +90.4)
+     - 0
+     - +7.5 (sign-off +8.1)
+     - 0 (2,011 at the first global route)
+     - 0
+     - 17,062
