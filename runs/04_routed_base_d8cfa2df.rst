@@ -4,9 +4,9 @@ Routed base on netlist d8cfa2df
 The RTL changed once more after run 03, and ``make finish`` rebuilt every
 stage on netlist ``d8cfa2df…`` (50,779 cells, synthesized from the RTL of
 that time). The flow is that of run 03 with the check before detailed
-routing, and its routed setup figures equal run 03's, since the same counter
-path leads. This run stands as the routed base that the timing ECO starts
-from.
+routing, and its routed setup figures happen to equal run 03's, on another
+path: a block counter here, a lane CRC there. This run stands as the routed
+base that the timing ECO starts from.
 
 Sign-off passes the six checks again, and its slack check alone at 850 MHz
 (``CORE_PERIOD_PS=1176.5``) reads +90.4 ps::
