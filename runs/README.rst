@@ -74,3 +74,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0 (2,011 at the first global route)
      - 0
      - 17,062
+   * - ``05_signoff.rst`` (database of run 04)
+     - whole sign-off, SIGNOFF PASS
+     - sign-off +133.4 / not run (slack check alone: +90.4)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 17,062
