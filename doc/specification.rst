@@ -261,7 +261,8 @@ Size
 ----
 
 ``LANES`` is chosen at the first synthesis, within 6 to 10, to come nearest
-51,000 cells. The estimate at eight lanes was about 3,500 cells per lane,
+51,000 cells. Eight lanes gave 51,717 cells, against 47,339 at seven and
+54,732 at nine, so ``LANES`` is 8; the frozen RTL synthesizes to 50,779. The estimate at eight lanes was about 3,500 cells per lane,
 3,500 per bank, 3,000 for the assembler, 2,000 for the crossbar, 1,000 for the
 map logic, 2,300 for the user list and 4,000 for the register port, commands
 and counters, about 54,000 in all. The measured counts are in the runs
@@ -331,8 +332,11 @@ synchronizers lie in the south-west, under the lane band.
      +--------+------+-----------+---------+-----------+
        reg_* (south-west)   core_clk, core_rst_n (south, bank 2/3 channel)
 
-The measured outline, from the first placement, is in the runs record and in
-the README.
+The first synthesis sized the outline: 8,168 um2 of standard cells at scan
+size and 7,980 um2 of SRAMs make 31,053 um2 at 52%, so the core is 157.356 x
+196.56 um (a height of 1.249 times the width on the site and row grid) in a
+die of 161.676 x 200.88 um. The floorplan starts 52.4% full with taps, and the
+routed block is 55.2% full.
 
 Clock tree, power, threshold voltages and scan
 ----------------------------------------------
@@ -387,3 +391,10 @@ traffic, and each reset alone in mid-traffic followed by an access in the
 first cycle after it ends. The four-state reset run reads every counter and
 status register after reset. *Bosham-BAS design review* lists each review
 finding with the run that covers it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0c4022d``, the last change to ``rtl/``, from
+which the base revision was signed off at 820 MHz. Later RTL changes need a
+reason from a report, a review or a failing test.
