@@ -45,7 +45,7 @@ floorplan and 55.2% routed.
 | Insertion delay of `core_clk`, SS | <= 350 ps | 249 ps latest, 207 ps mean | 04 (`make limits-check`), 05 |
 | Port-register skew | <= 30 ps | 13.2 ps | 05 |
 | SLVT share | <= 32% | 0.2% | 04 (`make limits-check`) |
-| Outline | 1.25 tall to wide, 52% | 1.250, 52.4% at the floorplan | 05, `make limits-check` |
+| Outline | 1.25 tall to wide, 52% | 1.249 (196.56 / 157.356 um), 52.4% at the floorplan | 05, `make limits-check` |
 | Layers | M1 to M7 signals, M8 and M9 power | as planned | 05 (routing) |
 | Static IR drop | <= 2.5% per rail | 1.95% VDD, 1.87% VSS | 05 |
 | Bank update rate | <= 3 cycles | 3.0 | 05 (bench `workload`) |
