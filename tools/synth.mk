@@ -109,3 +109,8 @@ eqcheck-place: place $(SYNTH_NETLIST)
 eqcheck-final: finish $(SYNTH_NETLIST)
 	test -s $(FINAL_NETLIST)
 	$(call eqcheck_run,$(BUILD)/h_syn/eqcheck_final,$(FINAL_NETLIST),scan_out,scan_en: 0)
+
+# Tool-neutral names for the equivalence targets
+.PHONY: equivalence equivalence-final
+equivalence: eqcheck
+equivalence-final: eqcheck-final
