@@ -92,4 +92,4 @@ constrained and sdc, with 47,866 timed endpoints, for SIGNOFF PARTIAL.
 Clock tree, routing and global-route congestion were not run, hold was read
 with ideal clocks and only at the slow corner, and the IR drop of the grid
 was not analysed. The equivalence of the placed netlist was left to the
-synthesis rules (``make eqcheck``).
+synthesis rules (``make equivalence``).

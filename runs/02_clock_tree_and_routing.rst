@@ -7,7 +7,7 @@ so the tries below ran on two netlists. The first tries used the netlist of
 run 01 (SHA-256 ``e7a88b1f…``, 51,717 cells) in ``build/h_be``. The run that
 was signed off used ``9be3bcdd…`` (50,725 cells, 11,195 flops), built by
 ``make finish`` from a checkout with the RTL of that time. Timing from the
-flow is on laypnr's own extraction, at the slow corner for setup and the
+flow is on the router's own extraction, at the slow corner for setup and the
 fast corner for hold. The SRAM views are typical only and derated by 10%,
 so every path through an SRAM is an estimate.
 

@@ -97,5 +97,5 @@ Besides the six checks above, sign-off's DRC and LVS ran on this GDS
 black boxes, and DRC ran on 72 of the die's 357 windows of 10 um, with
 43,375 markers in the 12 rules that stock blocks break too. The routed
 netlist is equivalent to the RTL with scan_en held low (``make
-eqcheck-final``, exit 0). IR drop, power and the scan simulation were not
+equivalence-final``, exit 0). IR drop, power and the scan simulation were not
 run.
