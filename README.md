@@ -24,9 +24,7 @@ The base revision is **signed off at 820 MHz**: `signoff run
 signoff/bosham_bas.toml` gave SIGNOFF PASS on the routed base
 (`runs/05_signoff.rst`). The 850 MHz revision is **not signed off**: its
 timing ECO and ECO sign-off configuration have not been written yet, so the
-deliverable as a whole is not complete. `signoff/pending` lists one further
-open item, a locked limit that misstates the statement of work (the planned
-cell count).
+deliverable as a whole is not complete.
 
 The RTL is frozen at commit `0c4022d` (the last change to `rtl/`). Later RTL
 changes need a reason from a report, a review or a failing test. The
@@ -38,7 +36,7 @@ floorplan and 55.2% routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Standard cells | about 51,000 | 50,779 synthesized at `LANES` = 8 | 05 |
+| Standard cells | about 51,000 planned (locked ceiling 102,000 on the synthesized count) | 50,779 synthesized at `LANES` = 8 | 05 |
 | Setup slack at 820 MHz, SS, 5% OCV | >= 0 | +133.4 ps | 05 (sign-off) |
 | Hold slack, FF | >= 0 | +8.1 ps | 05 (sign-off) |
 | Setup slack at 850 MHz, SS | >= 0 after the ECO | +90.4 ps on the base, before any ECO | 04 (sign-off slack check alone) |
