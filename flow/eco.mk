@@ -57,3 +57,48 @@ ECO_DEMO_PERIOD_PS ?= 1000
 ECO_DEMO_DIR ?= $(BUILD)/eco_demo
 eco-demo:
 	$(SUBMAKE) --no-print-directory eco ECO_DIR=$(ECO_DEMO_DIR) ECO_PERIOD_PS=$(ECO_DEMO_PERIOD_PS) ECO_ALLOW_MISS=1
+
+# Project checks on the ECO database: clock insertion and SLVT share as for
+# the base, macros and clock tree in place, and the change budget
+ECO_CHECK_DIR := $(ECO_DIR)/check
+ECO_BASE_CELLS := $(ECO_CHECK_DIR)/base_cells.tsv
+ECO_CELLS := $(ECO_CHECK_DIR)/eco_cells.tsv
+ECO_LIMITS := $(ECO_CHECK_DIR)/eco_limits.json
+# $(1): database, $(2): cells file
+define eco_cells
+	mkdir -p $(ECO_CHECK_DIR)
+	DB=$(1) CELLS=$(2) $(PNR) scripts/eco_facts.tcl > $(basename $(2)).log 2>&1 || { tail -n 20 $(basename $(2)).log; exit 1; }
+endef
+
+eco-check:
+	$(call need,$(ECO_BASE_DB) $(ECO_DB))
+	$(call eco_cells,$(ECO_BASE_DB),$(ECO_BASE_CELLS))
+	$(call eco_cells,$(ECO_DB),$(ECO_CELLS))
+	$(LAYOUT_ENV) CORE_PERIOD_PS=$(ECO_PERIOD_PS) DB=$(ECO_DB) FACTS=$(ECO_LIMITS) $(PNR) scripts/limits_facts.tcl \
+	  > $(ECO_CHECK_DIR)/eco_limits.log 2>&1 || { tail -n 20 $(ECO_CHECK_DIR)/eco_limits.log; exit 1; }
+	python3 scripts/check_eco.py --limits $(ECO_LIMITS) --base $(ECO_BASE_CELLS) --eco $(ECO_CELLS)
+
+# Each bad case is cut from the checked facts and must fail for its own reason:
+# a late clock, an SLVT share over the cap, a moved macro, a moved clock
+# buffer and 2,000 resized cells
+ECO_BAD_DIR := $(ECO_CHECK_DIR)/bad
+ECO_CHECK_BAD = python3 scripts/check_eco.py --limits $(1) --base $(ECO_BASE_CELLS) --eco $(2) > $(ECO_BAD_DIR)/$(3).txt
+eco-check-bad:
+	$(call need,$(ECO_LIMITS) $(ECO_BASE_CELLS) $(ECO_CELLS))
+	mkdir -p $(ECO_BAD_DIR)
+	python3 scripts/check_eco.py --limits $(ECO_LIMITS) --base $(ECO_BASE_CELLS) --eco $(ECO_CELLS) > $(ECO_BAD_DIR)/good.txt
+	sed -E 's/"insertion_ps": [0-9.]+/"insertion_ps": 412.0/' $(ECO_LIMITS) > $(ECO_BAD_DIR)/late_clock.json
+	sed -E 's/"SL": [0-9]+/"SL": 30000/' $(ECO_LIMITS) > $(ECO_BAD_DIR)/slvt.json
+	awk -F'\t' -v OFS='\t' '$$3 == "macro" && !done { $$4 += 540; done = 1 } 1' $(ECO_CELLS) > $(ECO_BAD_DIR)/macro_moved.tsv
+	awk -F'\t' -v OFS='\t' '$$3 == "clock" && !done { $$5 += 270; done = 1 } 1' $(ECO_CELLS) > $(ECO_BAD_DIR)/clock_moved.tsv
+	awk -F'\t' -v OFS='\t' '$$3 == "cell" && count < 2000 { sub(/_L$$/, "_SL", $$2); count++ } 1' $(ECO_CELLS) > $(ECO_BAD_DIR)/resized.tsv
+	! $(call ECO_CHECK_BAD,$(ECO_BAD_DIR)/late_clock.json,$(ECO_CELLS),late_clock)
+	grep '^FAIL core_clk insertion delay' $(ECO_BAD_DIR)/late_clock.txt
+	! $(call ECO_CHECK_BAD,$(ECO_BAD_DIR)/slvt.json,$(ECO_CELLS),slvt)
+	grep '^FAIL SLVT share of standard cells' $(ECO_BAD_DIR)/slvt.txt
+	! $(call ECO_CHECK_BAD,$(ECO_LIMITS),$(ECO_BAD_DIR)/macro_moved.tsv,macro_moved)
+	grep '^FAIL macros in place' $(ECO_BAD_DIR)/macro_moved.txt
+	! $(call ECO_CHECK_BAD,$(ECO_LIMITS),$(ECO_BAD_DIR)/clock_moved.tsv,clock_moved)
+	grep '^FAIL clock-tree cells unchanged' $(ECO_BAD_DIR)/clock_moved.txt
+	! $(call ECO_CHECK_BAD,$(ECO_LIMITS),$(ECO_BAD_DIR)/resized.tsv,resized)
+	grep '^FAIL changed instances' $(ECO_BAD_DIR)/resized.txt
