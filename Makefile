@@ -13,6 +13,8 @@ all: place
 # Tool-specific rules
 -include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
+-include flow/images.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 -include model/murphi/model.mk
 -include tests/checks.mk
@@ -35,7 +37,7 @@ bench:
 	bash tests/run_bench.sh
 
 bench-check:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_TOP)/place/$(TOP)_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
