@@ -162,6 +162,8 @@ foreach iterm $sram_pins {
 global_connect
 detailed_placement
 
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # Port budgets follow the built tree
 read_sdc $::env(SDC)
 estimate_parasitics -placement

@@ -8,12 +8,14 @@ PDN_DIR := $(LAYOUT_DIR)/pdn
 PLACE_DIR := $(LAYOUT_DIR)/place
 CTS_DIR := $(LAYOUT_DIR)/cts
 ROUTE_DIR := $(LAYOUT_DIR)/route
+HOLD_DIR := $(LAYOUT_DIR)/hold
 FINAL_DIR := $(LAYOUT_DIR)/final
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP)_floorplan.odb
 PDN_DB := $(PDN_DIR)/$(TOP)_pdn.odb
 PLACE_DB := $(PLACE_DIR)/$(TOP)_placed.odb
 CTS_DB := $(CTS_DIR)/$(TOP)_cts.odb
 ROUTE_DB := $(ROUTE_DIR)/$(TOP)_routed.odb
+HOLD_DB := $(HOLD_DIR)/$(TOP)_hold.odb
 FINAL_DB := $(FINAL_DIR)/$(TOP).odb
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 KLAYOUT ?= klayout
@@ -23,13 +25,14 @@ LAYOUT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7
 LAYOUT_CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYOUT_ENV := FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) SDC=$(LAYOUT_SDC)
 
-.PHONY: floorplan pdn place cts route finish gds layout-inputs floorplan-check floorplan-check-bad image congestion-image image-routed
+.PHONY: floorplan pdn place cts route hold finish gds layout-inputs floorplan-check floorplan-check-bad image congestion-image image-routed
 
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+hold: $(HOLD_DB)
 finish: $(FINAL_GDS)
 gds: $(FINAL_GDS)
 
@@ -39,9 +42,10 @@ gds: $(FINAL_GDS)
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/settings.tcl flow/1_floorplan.tcl flow/scan_swap.tcl
 PDN_INPUTS := $(FLOORPLAN_DB) flow/settings.tcl flow/2_pdn.tcl
 PLACE_INPUTS := $(PDN_DB) $(LAYOUT_SDC) flow/settings.tcl flow/3_place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(PLACE_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/4_cts.tcl
+CTS_INPUTS := $(PLACE_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/4_cts.tcl flow/scan_order.tcl
 ROUTE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/5_route.tcl
-FINAL_INPUTS := $(ROUTE_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/6_finish.tcl scripts/def_to_gds.py
+HOLD_INPUTS := $(ROUTE_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/5_hold.tcl
+FINAL_INPUTS := $(HOLD_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/6_finish.tcl scripts/def_to_gds.py
 
 define stamp
 	@mkdir -p $(dir $(1))
@@ -65,6 +69,9 @@ $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) layout-inputs
 
 $(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) layout-inputs
 	$(call stamp,$@,$(ROUTE_INPUTS))
+
+$(HOLD_DIR)/inputs.sha256: $(HOLD_INPUTS) layout-inputs
+	$(call stamp,$@,$(HOLD_INPUTS))
 
 $(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) layout-inputs
 	$(call stamp,$@,$(FINAL_INPUTS))
@@ -96,8 +103,14 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	cat $(ROUTE_DIR)/area.rpt $(ROUTE_DIR)/vt_share.rpt $(ROUTE_DIR)/summary_820MHz.rpt $(ROUTE_DIR)/summary_850MHz.rpt
 	echo "Router markers: $$(grep -c '^violation type' $(ROUTE_DIR)/drc.rpt || true)"
 
+$(HOLD_DB): $(HOLD_DIR)/inputs.sha256
+	$(call layout_stage,$(HOLD_DIR),flow/5_hold.tcl,ROUTE_DB=$(ROUTE_DB) SPEF=$(ROUTE_DIR)/$(TOP).spef)
+	grep -E '^Hold (WNS|buffers)' $(HOLD_DIR)/5_hold.log
+	cat $(HOLD_DIR)/area.rpt $(HOLD_DIR)/summary_820MHz.rpt $(HOLD_DIR)/summary_850MHz.rpt
+	echo "Router markers: $$(grep -c '^violation type' $(HOLD_DIR)/drc.rpt || true)"
+
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
-	$(call layout_stage,$(FINAL_DIR),flow/6_finish.tcl,ROUTE_DB=$(ROUTE_DB))
+	$(call layout_stage,$(FINAL_DIR),flow/6_finish.tcl,ROUTE_DB=$(HOLD_DB))
 
 # The cells' layouts are merged into the routed DEF with the platform's layer
 # map. The SRAMs have no layout and stay empty cells.

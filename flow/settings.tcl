@@ -86,8 +86,12 @@ set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 
 # Timing repair after the tree
+# The hold margin before routing covers what global routing moves. What
+# detailed routing takes is mended on the extracted wires, up to the
+# routed margin, which keeps the sign-off hold slack above 8 ps.
 set setup_margin 10.0
-set hold_margin 15.0
+set hold_margin 10.0
+set hold_margin_routed 9.0
 
 # Routing
 set routing_adjustment 0.25

@@ -36,14 +36,14 @@ endef
 CELL_MODELS := $(CHECK_DIR)/models/asap7_cells.v
 CELL_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(foreach macro,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(macro).lef)
-ROUTED_DB := $(firstword $(wildcard $(LAYOUT_DIR)/route/*.odb))
+ROUTED_DB := $(firstword $(wildcard $(LAYOUT_DIR)/hold/*.odb $(LAYOUT_DIR)/route/*.odb))
 ROUTED_NETLIST := $(CHECK_DIR)/netlists/$(TOP)_routed.v
 SCAN_NETLISTS ?= $(PLACED_NETLIST) $(if $(ROUTED_DB),$(ROUTED_NETLIST))
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py --source $(PLATFORM_DIR)/verilog/stdcell --vt L --vt SL -o $@
 
-# The routing stage writes no netlist, so one is written from its database
+# The routed stages write no netlist, so one is written from the database
 $(ROUTED_NETLIST): $(ROUTED_DB)
 	mkdir -p $(dir $@)
 	DB=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(basename $@).log 2>&1 || { tail -n 20 $(basename $@).log; exit 1; }
@@ -93,7 +93,7 @@ xprop-bad:
 # database is taken, and without one the check runs on the placed database
 # and fails.
 LIMITS_DIR := $(CHECK_DIR)/limits
-LIMITS_TREE_DB := $(firstword $(shell ls -t $(LAYOUT_DIR)/route/*.odb $(LAYOUT_DIR)/cts/*.odb 2>/dev/null))
+LIMITS_TREE_DB := $(firstword $(shell ls -t $(LAYOUT_DIR)/hold/*.odb $(LAYOUT_DIR)/route/*.odb $(LAYOUT_DIR)/cts/*.odb 2>/dev/null))
 LIMITS_DB := $(or $(LIMITS_TREE_DB),$(PLACE_DB))
 LIMITS_STAGE := $(notdir $(patsubst %/,%,$(dir $(LIMITS_DB))))
 
