@@ -12,7 +12,7 @@ import check_floorplan  # noqa: E402
 INSERTION_PS = 350.0
 SLVT_SHARE = 0.32
 SLVT = "SL"
-TREE_STAGES = ("cts", "route")
+TREE_STAGES = ("cts", "route", "hold")
 
 
 def check_clock(check, facts, stage):
@@ -55,7 +55,7 @@ def check_die(check, facts):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--stage", required=True, help="stage of the database: place, cts or route")
+    parser.add_argument("--stage", required=True, help="stage of the database: place, cts, route or hold")
     parser.add_argument("--limits", required=True, help="facts of scripts/limits_facts.tcl")
     parser.add_argument("--floorplan", required=True, help="facts of the floorplan database (floorplan_facts.tcl)")
     parser.add_argument("--layout", required=True, help="facts of the same database as --limits (floorplan_facts.tcl)")
