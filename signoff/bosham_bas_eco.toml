@@ -1,0 +1,76 @@
+include = "signoff/bosham_bas.limits.toml"
+design = "design_eco.json"
+
+# The layout folders of the build; a trial points them elsewhere with -D layout=FOLDER
+[vars]
+layout = "build/bosham_bas"
+
+[files]
+synth = "$layout/synth/bosham_bas.v"
+def = "$layout/eco/bosham_bas.def"
+gds = "$layout/eco/bosham_bas.gds"
+
+# The ECO starts from the signed-off base, and may only resize, swap threshold
+# voltage and add buffers. The run at 850 MHz moves no cell of the base, so
+# its placement is held too. Where the ECO changes nothing, its DEF equals
+# this start, and sign-off refuses to compare a layout with itself.
+[frozen]
+start = "$layout/final/bosham_bas.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+reason = "timing ECO of the 850 MHz revision on the routed base: RTL, floorplan, pins, power grid, clock tree and placement stay as signed off at 820 MHz"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bosham_bas_func_eco.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/bosham_bas_scan_shift.sdc"]
+
+# At most 3% of the base's standard cells may change. No figure of this run
+# counts the base, so its count is the placed_cells figure (60,055, taps and
+# fillers aside) of the base's sign-off run (run 05).
+[[goal]]
+figure = "eco_changed_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / 60055.0"
+max = 0.03
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.x_req*"]
+reason = "register-port request, taken into the core by the two-flop bas_sync in u_cmd"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd.x_ack*", "u_cmd.core_ready*"]
+reason = "acknowledge and core readiness, each taken into the reg_clk domain by a two-flop bas_sync in u_reg_port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.x_write*", "u_reg_port.x_addr*", "u_reg_port.x_wdata*"]
+reason = "held from before x_req rises until the acknowledge returns, and the core loads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd.x_rdata*"]
+reason = "placed one core cycle before x_ack rises and held while it is high, and the register port loads it only once the synchronized acknowledge is high"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains, and the RTL only declares the ports (scan_out tied low)"
