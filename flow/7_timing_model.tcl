@@ -12,11 +12,13 @@ foreach lib $libs {
 }
 read_db $::env(FINAL_DB)
 set ::clock_tree_built 1
+set ::CORE_PERIOD_PS $::env(CORE_PERIOD_PS)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
 # Block timing at this corner
+puts "core_clk period [get_property [get_clocks core_clk] period]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_latency -clock {core_clk reg_clk}

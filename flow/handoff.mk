@@ -1,70 +1,213 @@
-# Hand-off views of the finished block for chip integration
+# Hand-off views of the finished block for chip integration, for the base
+# revision and for the timing ECO
 
-HANDOFF_DIR := $(LAYOUT_DIR)/handoff
-HANDOFF_WORK := $(LAYOUT_DIR)/handoff_work
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
-HANDOFF_SDCS := $(foreach mode,func scan_shift,$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
-HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) \
-  $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SDCS)
-HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/$(TOP)_views.sdc
-HANDOFF_ENV := FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) HANDOFF=$(HANDOFF_DIR)
+HANDOFF_MODES := func scan_shift
 
-# The finished layout is named by its full path, which make holds apart from
-# the flow's own targets. An existing database is then taken as it stands,
-# even where the inputs of its stages have changed since, and only a missing
-# one is built by the flow.
-HANDOFF_DB := $(abspath $(FINAL_DB))
-HANDOFF_SOURCES := $(HANDOFF_DB) $(abspath $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v)
+# Source databases
+# Each revision is named by its database alone, and its GDS and netlist are
+# taken from beside it, so that pointing one variable at another copy moves
+# all three. The ECO's own variables are left alone, because they also name
+# what its stage writes.
+ECO_DB ?= $(BUILD_TOP)/eco/$(TOP).odb
+ECO_PERIOD_PS ?= 1176.5
+HANDOFF_BASE_DB ?= $(FINAL_DB)
+HANDOFF_ECO_DB ?= $(ECO_DB)
 
-.PHONY: handoff
+# View folders
+HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
+HANDOFF_WORK ?= $(LAYOUT_DIR)/handoff_work
+ECO_HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff_eco
+ECO_HANDOFF_WORK ?= $(LAYOUT_DIR)/handoff_eco_work
 
-handoff: $(HANDOFF_VIEWS)
-	rm -f $(HANDOFF_WORK)/liberty_ports.tsv
-	for lib in $(HANDOFF_LIBS); do \
-	  PORTS=$(HANDOFF_WORK)/liberty_ports.tsv CELL=$(TOP) LIBERTY=$$lib $(PNR) scripts/liberty_ports.tcl \
-	    > $(HANDOFF_WORK)/liberty_ports.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/liberty_ports.log; exit 1; }; \
+# Each revision's folders, core period, and the rule that builds its database
+HANDOFF_BASE_DIR = $(HANDOFF_DIR)
+HANDOFF_BASE_WORK = $(HANDOFF_WORK)
+HANDOFF_BASE_PERIOD_PS := 1219.5
+HANDOFF_BASE_BUILD := finish
+HANDOFF_BASE_BUILT := $(FINAL_DB)
+HANDOFF_ECO_DIR = $(ECO_HANDOFF_DIR)
+HANDOFF_ECO_WORK = $(ECO_HANDOFF_WORK)
+HANDOFF_ECO_PERIOD_PS = $(ECO_PERIOD_PS)
+HANDOFF_ECO_BUILD := eco
+HANDOFF_ECO_BUILT = $(ECO_DB)
+
+INTEGRATION_FIGURES ?= $(HANDOFF_WORK)/integration_figures.rst
+HANDOFF_SDC_TOLERANCE_PS := 0.5
+
+.PHONY: handoff handoff-base handoff-eco handoff-sdc-check handoff-sdc-check-base handoff-sdc-check-eco \
+  handoff-sdc-check-bad integration-figures
+
+handoff: handoff-base handoff-eco
+
+handoff-sdc-check: handoff-sdc-check-base handoff-sdc-check-eco
+
+# Each revision's rules
+# $(1): BASE or ECO, $(2): base or eco
+define handoff_revision
+
+HANDOFF_$(1)_GDS = $$(basename $$(HANDOFF_$(1)_DB)).gds
+HANDOFF_$(1)_NETLIST = $$(basename $$(HANDOFF_$(1)_DB)).v
+HANDOFF_$(1)_ENV = FLOW_DIR=flow FLOW_HOME=$$(FLOW_HOME) THREADS=$$(THREADS) HANDOFF=$$(HANDOFF_$(1)_DIR) \
+  FINAL_DB=$$(abspath $$(HANDOFF_$(1)_DB)) CORE_PERIOD_PS=$$(HANDOFF_$(1)_PERIOD_PS)
+HANDOFF_$(1)_LIBS = $$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_$(1)_DIR)/$$(TOP)_$$(corner).lib)
+HANDOFF_$(1)_SDCS = $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$$(HANDOFF_$(1)_DIR)/$$(TOP)_$$(mode)_$$(corner).sdc))
+HANDOFF_$(1)_SLACKS = $$(foreach sdc,$$(notdir $$(HANDOFF_$(1)_SDCS)),$$(foreach side,original handoff, \
+  $$(HANDOFF_$(1)_WORK)/sdc_slack/$$(patsubst $$(TOP)_%.sdc,%,$$(sdc))_$$(side).tsv))
+HANDOFF_$(1)_VIEW_SDC = $$(HANDOFF_$(1)_WORK)/$$(TOP)_views.sdc
+
+handoff-$(2): $$(HANDOFF_$(1)_DIR)/$$(TOP).gds $$(HANDOFF_$(1)_DIR)/$$(TOP).lef $$(HANDOFF_$(1)_DIR)/$$(TOP).v \
+  $$(HANDOFF_$(1)_DIR)/$$(TOP).spef $$(HANDOFF_$(1)_LIBS) $$(HANDOFF_$(1)_SDCS) $$(HANDOFF_$(1)_SLACKS)
+	rm -f $$(HANDOFF_$(1)_WORK)/liberty_ports.tsv
+	for lib in $$(HANDOFF_$(1)_LIBS); do \
+	  PORTS=$$(HANDOFF_$(1)_WORK)/liberty_ports.tsv CELL=$$(TOP) LIBERTY=$$$$lib $$(PNR) scripts/liberty_ports.tcl \
+	    > $$(HANDOFF_$(1)_WORK)/liberty_ports.log 2>&1 || { tail -n 20 $$(HANDOFF_$(1)_WORK)/liberty_ports.log; exit 1; }; \
 	done
-	python3 scripts/check_handoff.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v --lef $(HANDOFF_DIR)/$(TOP).lef \
-	  --arcs $(HANDOFF_WORK)/liberty_ports.tsv --sdc $(HANDOFF_VIEW_SDC) \
-	  --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
-	  | tee $(HANDOFF_WORK)/check.txt; test $${PIPESTATUS[0]} -eq 0
-	ls -l $(HANDOFF_DIR)
+	python3 scripts/check_handoff.py --top $$(TOP) --netlist $$(HANDOFF_$(1)_DIR)/$$(TOP).v --lef $$(HANDOFF_$(1)_DIR)/$$(TOP).lef \
+	  --arcs $$(HANDOFF_$(1)_WORK)/liberty_ports.tsv --sdc $$(HANDOFF_$(1)_VIEW_SDC) --period $$(HANDOFF_$(1)_PERIOD_PS) \
+	  --liberty $$(foreach corner,$$(HANDOFF_CORNERS),$$(corner)=$$(HANDOFF_$(1)_DIR)/$$(TOP)_$$(corner).lib) \
+	  --logs $$(foreach corner,$$(HANDOFF_CORNERS),$$(corner)=$$(HANDOFF_$(1)_WORK)/timing_model_$$(corner).log) \
+	  | tee $$(HANDOFF_$(1)_WORK)/check.txt; test $$$${PIPESTATUS[0]} -eq 0
+	$$(call handoff_sdc_check,$(1))
+	ls -l $$(HANDOFF_$(1)_DIR)
 
-$(HANDOFF_SOURCES) &:
-	$(SUBMAKE) --no-print-directory finish
+# The database is named by its full path, which make holds apart from the
+# rules that build it. An existing one is taken as it stands, and only a
+# missing one is built. A copy elsewhere is never built, since the rule
+# would write another file and rebuild the base stages on the way.
+$$(abspath $$(HANDOFF_$(1)_DB) $$(HANDOFF_$(1)_GDS) $$(HANDOFF_$(1)_NETLIST)) &:
+	@test "$$(abspath $$(HANDOFF_$(1)_DB))" = "$$(abspath $$(HANDOFF_$(1)_BUILT))" \
+	  || { echo "missing $$(HANDOFF_$(1)_DB) or the files beside it, which make $$(HANDOFF_$(1)_BUILD) does not write"; exit 1; }
+	$$(SUBMAKE) --no-print-directory $$(HANDOFF_$(1)_BUILD)
 
 # Copies
-$(HANDOFF_DIR)/$(TOP).gds: $(abspath $(FINAL_GDS))
-	mkdir -p $(dir $@)
-	cp $< $@
+$$(HANDOFF_$(1)_DIR)/$$(TOP).gds: $$(abspath $$(HANDOFF_$(1)_GDS))
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/$(TOP).v: $(abspath $(FINAL_DIR)/$(TOP).v)
-	mkdir -p $(dir $@)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
-	mkdir -p $(dir $@)
-	cp $< $@
+$$(HANDOFF_$(1)_DIR)/$$(TOP).v: $$(abspath $$(HANDOFF_$(1)_NETLIST))
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
 
 # Abstract and parasitics
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef &: $(HANDOFF_DB) flow/settings.tcl flow/7_abstract.tcl
-	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	rm -f $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef
-	$(HANDOFF_ENV) FINAL_DB=$(HANDOFF_DB) $(PNR) flow/7_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+$$(HANDOFF_$(1)_DIR)/$$(TOP).lef $$(HANDOFF_$(1)_DIR)/$$(TOP).spef &: $$(abspath $$(HANDOFF_$(1)_DB)) flow/settings.tcl flow/7_abstract.tcl
+	mkdir -p $$(HANDOFF_$(1)_DIR) $$(HANDOFF_$(1)_WORK)
+	rm -f $$(HANDOFF_$(1)_DIR)/$$(TOP).lef $$(HANDOFF_$(1)_DIR)/$$(TOP).spef
+	$$(HANDOFF_$(1)_ENV) $$(PNR) flow/7_abstract.tcl > $$(HANDOFF_$(1)_WORK)/abstract.log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_$(1)_WORK)/abstract.log; exit 1; }
 
 # Timing views
 # write_timing_model counts the inputs' driving cell into every arc, so the
 # views are written from the functional constraints without it.
-$(HANDOFF_VIEW_SDC): constraints/$(TOP)_func.sdc
-	mkdir -p $(dir $@)
-	grep -v '^set_driving_cell ' $< > $@
-	! grep -q set_driving_cell $@
+$$(HANDOFF_$(1)_VIEW_SDC): constraints/$$(TOP)_func.sdc
+	mkdir -p $$(dir $$@)
+	grep -v '^set_driving_cell ' $$< > $$@
+	! grep -q set_driving_cell $$@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_VIEW_SDC) flow/settings.tcl flow/7_timing_model.tcl
+$$(HANDOFF_$(1)_DIR)/$$(TOP)_%.lib: $$(abspath $$(HANDOFF_$(1)_DB)) $$(HANDOFF_$(1)_DIR)/$$(TOP).spef $$(HANDOFF_$(1)_VIEW_SDC) flow/settings.tcl \
+  flow/7_timing_model.tcl
+	rm -f $$@
+	$$(HANDOFF_$(1)_ENV) CORNER=$$* SDC=$$(HANDOFF_$(1)_VIEW_SDC) SPEF=$$(HANDOFF_$(1)_DIR)/$$(TOP).spef \
+	  $$(PNR) flow/7_timing_model.tcl > $$(HANDOFF_$(1)_WORK)/timing_model_$$*.log 2>&1 \
+	  || { tail -n 20 $$(HANDOFF_$(1)_WORK)/timing_model_$$*.log; exit 1; }
+	grep -E '^(core_clk period|worst slack)' $$(HANDOFF_$(1)_WORK)/timing_model_$$*.log
+
+# Mode constraints for the chip, one copy per corner
+$$(HANDOFF_$(1)_DIR)/$$(TOP)_func_%.sdc: constraints/$$(TOP)_func.sdc $$(abspath $$(HANDOFF_$(1)_DB)) $$(HANDOFF_$(1)_DIR)/$$(TOP).spef \
+  flow/settings.tcl scripts/write_handoff_sdc.tcl
+	$$(call handoff_sdc,$(1),$$*,$$<)
+
+$$(HANDOFF_$(1)_DIR)/$$(TOP)_scan_shift_%.sdc: constraints/$$(TOP)_scan_shift.sdc $$(abspath $$(HANDOFF_$(1)_DB)) $$(HANDOFF_$(1)_DIR)/$$(TOP).spef \
+  flow/settings.tcl scripts/write_handoff_sdc.tcl
+	$$(call handoff_sdc,$(1),$$*,$$<)
+
+# Port slack under the mode file as sign-off reads it, and under the copy
+# in a session that reads no other file
+$$(HANDOFF_$(1)_WORK)/sdc_slack/%_original.tsv: $$(foreach mode,$$(HANDOFF_MODES),constraints/$$(TOP)_$$(mode).sdc) \
+  $$(abspath $$(HANDOFF_$(1)_DB)) $$(HANDOFF_$(1)_DIR)/$$(TOP).spef scripts/sdc_port_slack.tcl
+	$$(call port_slack,$(1),$$*,constraints/$$(TOP)_$$(call stem_mode,$$*).sdc,0,$$@)
+
+$$(HANDOFF_$(1)_WORK)/sdc_slack/%_handoff.tsv: $$(HANDOFF_$(1)_DIR)/$$(TOP)_%.sdc $$(abspath $$(HANDOFF_$(1)_DB)) $$(HANDOFF_$(1)_DIR)/$$(TOP).spef \
+  scripts/sdc_port_slack.tcl
+	$$(call port_slack,$(1),$$*,$$<,1,$$@)
+
+handoff-sdc-check-$(2): $$(HANDOFF_$(1)_SDCS) $$(HANDOFF_$(1)_SLACKS)
+	$$(call handoff_sdc_check,$(1))
+
+# Clock insertion delay for the integration notes, one corner a session
+$$(HANDOFF_$(1)_WORK)/clock_latency_%.log: $$(abspath $$(HANDOFF_$(1)_DB)) $$(HANDOFF_$(1)_DIR)/$$(TOP).spef constraints/$$(TOP)_func.sdc \
+  flow/settings.tcl scripts/clock_latency.tcl
+	$$(HANDOFF_$(1)_ENV) CORNER=$$* SDC=constraints/$$(TOP)_func.sdc SPEF=$$(HANDOFF_$(1)_DIR)/$$(TOP).spef \
+	  $$(PNR) scripts/clock_latency.tcl > $$@.new 2>&1 || { tail -n 20 $$@.new; exit 1; }
+	mv $$@.new $$@
+
+endef
+
+# Corner and mode of a slack table's stem, such as scan_shift_ff
+stem_corner = $(lastword $(subst _, ,$(1)))
+stem_mode = $(patsubst %_$(call stem_corner,$(1)),%,$(1))
+
+# $(1): BASE or ECO, $(2): corner, $(3): mode constraints
+define handoff_sdc
+	mkdir -p $(HANDOFF_$(1)_WORK)
 	rm -f $@
-	$(HANDOFF_ENV) FINAL_DB=$(HANDOFF_DB) CORNER=$* SDC=$(HANDOFF_VIEW_SDC) SPEF=$(HANDOFF_DIR)/$(TOP).spef \
-	  $(PNR) flow/7_timing_model.tcl > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1; }
-	grep '^worst slack' $(HANDOFF_WORK)/timing_model_$*.log
+	$(HANDOFF_$(1)_ENV) CORNER=$(2) SDC=$(3) SPEF=$(HANDOFF_$(1)_DIR)/$(TOP).spef OUT=$@ \
+	  $(PNR) scripts/write_handoff_sdc.tcl > $(HANDOFF_$(1)_WORK)/$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_$(1)_WORK)/$(notdir $(basename $@)).log; exit 1; }
+	grep -E '^(reference|wrote) ' $(HANDOFF_$(1)_WORK)/$(notdir $(basename $@)).log
+endef
+
+# $(1): BASE or ECO
+define handoff_sdc_check
+	python3 scripts/check_handoff_sdc.py --top $(TOP) --tolerance $(HANDOFF_SDC_TOLERANCE_PS) \
+	  --slack $(HANDOFF_$(1)_WORK)/sdc_slack --sdc $(HANDOFF_$(1)_SDCS) | tee $(HANDOFF_$(1)_WORK)/sdc_check.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+# $(1): BASE or ECO, $(2): stem, $(3): constraints, $(4): 1 for a hand-off copy, $(5): table
+define port_slack
+	mkdir -p $(dir $(5))
+	rm -f $(5)
+	$(HANDOFF_$(1)_ENV) CORNER=$(call stem_corner,$(2)) SDC=$(3) STANDALONE=$(4) SPEF=$(HANDOFF_$(1)_DIR)/$(TOP).spef \
+	  SLACK=$(5) $(PNR) scripts/sdc_port_slack.tcl > $(basename $(5)).log 2>&1 || { tail -n 20 $(basename $(5)).log; exit 1; }
+endef
+
+$(eval $(call handoff_revision,BASE,base))
+$(eval $(call handoff_revision,ECO,eco))
+
+# The check must refuse a copy with one budget changed by 10 ps, and a copy
+# that still reads sign-off's budget file, and the copy's session must refuse
+# to read that file.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+handoff-sdc-check-bad: $(HANDOFF_DIR)/$(TOP)_func_ss.sdc $(HANDOFF_WORK)/sdc_slack/func_ss_original.tsv \
+  $(HANDOFF_WORK)/sdc_slack/func_ss_handoff.tsv
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/budget/sdc_slack $(HANDOFF_BAD)/outside/sdc_slack
+	python3 scripts/check_handoff_sdc.py --top $(TOP) --tolerance $(HANDOFF_SDC_TOLERANCE_PS) \
+	  --slack $(HANDOFF_WORK)/sdc_slack --sdc $(HANDOFF_DIR)/$(TOP)_func_ss.sdc > $(HANDOFF_BAD)/good.txt
+	sed 's/set list_budget \[expr {0.3995 \* $$core_period}\]/set list_budget [expr {0.3995 * $$core_period + 10}]/' \
+	  $(HANDOFF_DIR)/$(TOP)_func_ss.sdc > $(HANDOFF_BAD)/budget/$(TOP)_func_ss.sdc
+	grep -q 'core_period + 10' $(HANDOFF_BAD)/budget/$(TOP)_func_ss.sdc
+	cp $(HANDOFF_WORK)/sdc_slack/func_ss_original.tsv $(HANDOFF_BAD)/budget/sdc_slack/
+	$(call port_slack,BASE,func_ss,$(HANDOFF_BAD)/budget/$(TOP)_func_ss.sdc,1,$(HANDOFF_BAD)/budget/sdc_slack/func_ss_handoff.tsv)
+	! python3 scripts/check_handoff_sdc.py --top $(TOP) --tolerance $(HANDOFF_SDC_TOLERANCE_PS) \
+	  --slack $(HANDOFF_BAD)/budget/sdc_slack --sdc $(HANDOFF_BAD)/budget/$(TOP)_func_ss.sdc > $(HANDOFF_BAD)/budget.txt
+	grep FAIL $(HANDOFF_BAD)/budget.txt
+	grep -q '^FAIL func_ss user_list setup' $(HANDOFF_BAD)/budget.txt
+	cp constraints/$(TOP)_func.sdc $(HANDOFF_BAD)/outside/$(TOP)_func_ss.sdc
+	cp $(HANDOFF_WORK)/sdc_slack/func_ss_*.tsv $(HANDOFF_BAD)/outside/sdc_slack/
+	! python3 scripts/check_handoff_sdc.py --top $(TOP) --tolerance $(HANDOFF_SDC_TOLERANCE_PS) \
+	  --slack $(HANDOFF_BAD)/outside/sdc_slack --sdc $(HANDOFF_BAD)/outside/$(TOP)_func_ss.sdc > $(HANDOFF_BAD)/outside.txt
+	grep FAIL $(HANDOFF_BAD)/outside.txt
+	grep -q '^FAIL func_ss reads no other file' $(HANDOFF_BAD)/outside.txt
+	! $(HANDOFF_BASE_ENV) CORNER=ss SDC=constraints/$(TOP)_func.sdc STANDALONE=1 SPEF=$(HANDOFF_DIR)/$(TOP).spef \
+	  SLACK=$(HANDOFF_BAD)/outside/session.tsv $(PNR) scripts/sdc_port_slack.tcl > $(HANDOFF_BAD)/outside/session.log 2>&1
+	grep 'the constraints read another file' $(HANDOFF_BAD)/outside/session.log
+
+# Figures for doc/integration.rst
+integration-figures: $(foreach rev,BASE ECO,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(rev)_WORK)/clock_latency_$(corner).log)) \
+  scripts/integration_figures.py
+	mkdir -p $(dir $(INTEGRATION_FIGURES))
+	python3 scripts/integration_figures.py --out $(INTEGRATION_FIGURES) \
+	  $(foreach rev,BASE ECO,$(foreach corner,$(HANDOFF_CORNERS), \
+	    --log $(rev) $(HANDOFF_$(rev)_PERIOD_PS) $(corner) $(HANDOFF_$(rev)_WORK)/clock_latency_$(corner).log))

@@ -276,6 +276,15 @@ def check_corners(check, corners, top):
                    + (f"; missing {sample(missing)}" if missing else "") + (f"; not faster: {sample(slower)}" if slower else ""))
 
 
+def check_periods(check, logs, period):
+    for corner, path in logs.items():
+        with open(path) as handle:
+            found = re.findall(r"^core_clk period (\S+)$", handle.read(), re.M)
+        check.rule(f"{corner} view written at a core period of {period:g} ps",
+                   len(found) == 1 and abs(float(found[0]) - period) < 0.01,
+                   f"{path} gives {', '.join(found) or 'none'}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", required=True)
@@ -284,6 +293,8 @@ def main():
     parser.add_argument("--arcs", required=True, help="ports and arcs of the Liberty views (scripts/liberty_ports.tcl)")
     parser.add_argument("--sdc", required=True, help="constraints the views were written from")
     parser.add_argument("--liberty", nargs="+", required=True, metavar="CORNER=FILE", help="Liberty view of each corner")
+    parser.add_argument("--period", type=float, required=True, help="core period of the revision in ps")
+    parser.add_argument("--logs", nargs="+", required=True, metavar="CORNER=FILE", help="session log of each view")
     args = parser.parse_args()
 
     check = Checker()
@@ -296,6 +307,9 @@ def main():
         check_lef(check, ports, size, pins)
         check_arcs(check, ports, read_arcs(args.arcs), list(corners.values()), *sdc_ports(args.sdc))
         check_corners(check, corners, args.top)
+        logs = dict(item.split("=", 1) for item in args.logs)
+        check.rule("a session log for every view", sorted(logs) == sorted(corners), ", ".join(sorted(logs)))
+        check_periods(check, logs, args.period)
     except (OSError, ValueError, KeyError, IndexError, StopIteration) as error:
         check.rule("views readable", False, f"{type(error).__name__}: {error}")
     print(f"check_handoff: {check.failures} rules failed" if check.failures else "check_handoff: all rules pass")
