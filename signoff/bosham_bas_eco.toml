@@ -11,11 +11,13 @@ def = "$layout/eco/bosham_bas.def"
 gds = "$layout/eco/bosham_bas.gds"
 
 # The ECO starts from the signed-off base, and may only resize, swap threshold
-# voltage and add buffers. The run at 850 MHz moves no cell of the base, so
-# its placement is held too. Where the ECO changes nothing, its DEF equals
-# this start, and sign-off refuses to compare a layout with itself.
+# voltage and add buffers. The start is the base's routed database before
+# fill (the hold stage's DEF), because the ECO takes the fillers out and
+# fills again. Sign-off refuses a start equal to the final layout, which the
+# finished base DEF would be where the ECO repairs nothing. The run at
+# 850 MHz moves no cell of the base, so its placement is held too.
 [frozen]
-start = "$layout/final/bosham_bas.def"
+start = "$layout/hold/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 reason = "timing ECO of the 850 MHz revision on the routed base: RTL, floorplan, pins, power grid, clock tree and placement stay as signed off at 820 MHz"
 
@@ -39,12 +41,12 @@ sdc = ["constraints/bosham_bas_func_eco.sdc"]
 name = "scan_shift"
 sdc = ["constraints/bosham_bas_scan_shift.sdc"]
 
-# At most 3% of the base's standard cells may change. No figure of this run
-# counts the base, so its count is the placed_cells figure (60,055, taps and
-# fillers aside) of the base's sign-off run (run 05).
+# At most 3% of the base's standard cells may change. The base's count
+# (taps and fillers aside) is the ECO's placed cells less those it added,
+# plus those it removed.
 [[goal]]
 figure = "eco_changed_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / 60055.0"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 0.03
 
 # Register port crossing
