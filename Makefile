@@ -50,13 +50,21 @@ ci:
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-# Full sign-off from a clean checkout: every stage to GDS, the sign-off tool,
-# then the project's own checks of what it does not measure
+# Full sign-off of both revisions from a clean checkout: the base to GDS and
+# the timing ECO on it, each configuration's whole sign-off run, then the
+# project's own checks of what the tool does not measure. SIGNOFF_FLAGS takes
+# --release or --record.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
+SIGNOFF_ECO_OUT := $(BUILD)/signoff/$(TOP)_eco
+SIGNOFF_FLAGS ?=
 SUBMAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
-signoff: finish
+signoff: finish eco
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	$(SUBMAKE) --no-print-directory limits-check scan-sim xprop floorplan-check || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SUBMAKE) --no-print-directory limits-check scan-sim xprop floorplan-check equivalence-final || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	$(SUBMAKE) --no-print-directory eco-check equivalence-eco || status=1; \
+	echo "signoff: exit $$status"; \
 	exit $$status
