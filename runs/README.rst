@@ -82,3 +82,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - 17,062
+   * - ``06_base_closure.rst`` (leaf-ordered chains, hold on extracted wires)
+     - detailed route, GDS, whole sign-off, SIGNOFF PASS
+     - +132.5 / +89.5 (sign-off +139.7 at 820 MHz)
+     - 0
+     - +11.8 (sign-off +11.5)
+     - 0 (1,962 at the first global route)
+     - 0
+     - 16,792

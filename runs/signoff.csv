@@ -3,16 +3,16 @@ bosham_bas,bench_ba_cycles_per_word,1
 bosham_bas,bench_ba_latency_contention_cycles,108
 bosham_bas,bench_ba_latency_cycles,18
 bosham_bas,bench_bank_update_cycles,3
-bosham_bas,cell_area_um2,8971.99
+bosham_bas,cell_area_um2,8701.93
 bosham_bas,core_area_um2,30929.9
 bosham_bas,die_area_um2,32477.5
 bosham_bas,excepted_endpoints,336
 bosham_bas,exceptions,10
-bosham_bas,hold_slack_ns,0.008092
+bosham_bas,hold_slack_ns,0.011534
 bosham_bas,max_delays_ns,11.2195
 bosham_bas,period_ns,1.2195
-bosham_bas,power_mw,55.2465
-bosham_bas,setup_slack_ns,0.133429
+bosham_bas,power_mw,55.2768
+bosham_bas,setup_slack_ns,0.139734
 bosham_bas,synth_cells,50779
 bosham_bas,timed_endpoints,47846
-bosham_bas,wire_length_um,402291
+bosham_bas,wire_length_um,417309
