@@ -3,9 +3,11 @@ Bosham-BAS integration notes
 
 Bosham-BAS is delivered as one hard macro per radio, four per chip, in two
 revisions with the same outline, pins and abstract. The base revision runs
-``core_clk`` at 820 MHz (1219.5 ps) and is signed off (run 05). The 850 MHz
-revision (1176.5 ps) comes from the timing ECO on the base and is not signed
-off yet. This page gives what the chip integrator needs beyond
+``core_clk`` at 820 MHz (1219.5 ps) and is signed off (run 06). The 850 MHz
+revision (1176.5 ps) comes from the timing ECO on the base (run 07). The
+base already meets 850 MHz, so the ECO changed no cell, and both revisions
+share one layout: they differ only in the period that their views and
+constraints carry. This page gives what the chip integrator needs beyond
 *Bosham-BAS interface*.
 
 Hand-off views
@@ -105,7 +107,8 @@ and the whole block) with those under the mode file, read as sign-off reads
 it, one corner a session. A difference above 0.5 ps fails, and so does a
 copy that contains ``source`` or names ``/opt/signoff``. On the run 05
 database, and on a copy of it standing in for the ECO database, all 84 pairs
-of each revision agreed exactly.
+of each revision agreed exactly. Those were the runs of the check's
+development; ``make handoff`` runs it again on the databases it delivers.
 ``make handoff-sdc-check-bad`` sees it fail on a copy whose user-list budget
 is 10 ps larger (setup 344.651 ps against 354.651 ps) and on the mode file
 itself, whose session also stops at its ``source`` line.
@@ -135,8 +138,8 @@ Clocks
 The receive and transmit MAC blocks that drive the lanes and take the
 block-ack stream must clock their port registers at the block's mean
 arrival of ``core_clk``, corner by corner. The port budgets count from that
-mean, and the block's port registers sit within 30 ps of it (13.2 ps in
-run 05). ``reg_clk`` is asynchronous to ``core_clk``, and the only crossing is
+mean, and the block's port registers sit within 30 ps of it (12.9 ps in
+run 06). ``reg_clk`` is asynchronous to ``core_clk``, and the only crossing is
 inside the block, through two-flop synchronizers.
 
 The insertion delay below comes from ``make integration-figures``
@@ -144,10 +147,11 @@ The insertion delay below comes from ``make integration-figures``
 finished database with its extracted parasitics under the functional
 constraints, one corner a session. Earliest and latest are the early and
 late arrivals at register clock pins with the 5% derates, and mean is the
-arrival that the budgets count from. The figures are from the run 05
-database (the snapshot in ``build/base05/``):
+arrival that the budgets count from. The figures are from the run 06
+database and from the ECO database built on it, which gave the same figures
+to the tenth of a picosecond, since the ECO moved no clock-tree cell:
 
-.. list-table:: Clock insertion delay of the base revision in ps, earliest / mean / latest
+.. list-table:: Clock insertion delay of both revisions in ps, earliest / mean / latest
    :header-rows: 1
 
    * - Clock
@@ -155,19 +159,17 @@ database (the snapshot in ``build/base05/``):
      - TT
      - FF
    * - ``core_clk``
-     - 176.6 / 203.5 / 248.9
-     - 129.8 / 150.8 / 183.5
-     - 103.2 / 122.0 / 149.0
+     - 176.7 / 204.3 / 251.1
+     - 130.0 / 151.4 / 185.4
+     - 103.5 / 122.6 / 151.1
    * - ``reg_clk``
-     - 74.1 / 81.3 / 88.9
-     - 52.8 / 58.3 / 63.8
-     - 41.4 / 45.9 / 50.2
+     - 75.0 / 82.4 / 90.1
+     - 53.4 / 59.1 / 64.6
+     - 41.8 / 46.4 / 50.8
 
-The timing ECO may move no clock-tree cell, so its figures should stay close
-to these. They have not been measured, because the ECO database did not exist
-when the figures were taken. ``make integration-figures`` writes the table of
-both revisions to ``build/bosham_bas/handoff_work/integration_figures.rst``,
-and is rerun when either database changes.
+``make integration-figures`` writes this table for both revisions to
+``build/bosham_bas/handoff_work/integration_figures.rst``, and is rerun
+when either database changes.
 
 Resets
 ------
@@ -243,21 +245,22 @@ Power
 -----
 
 Supply pins are on M9. The chip's grid adds its own static drop to the
-block's, at the block's pins, and the sum must stay within 5% of the supply
-on each rail:
+block's, at the block's pins, and the statement of work allows 2.5% of the
+supply on each rail for the sum, so the chip's grid has what the block
+leaves:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (run 05)
+     - Block's drop (run 06)
      - Left for the chip's grid
    * - VDD
      - 1.95% (13.7 mV)
-     - 3.05%
+     - 0.55%
    * - VSS
-     - 1.87%
-     - 3.13%
+     - 1.87% (13.1 mV)
+     - 0.63%
 
 The block's figures hold with the SRAMs at their specified power (3.0 mW per
 64x256, 0.6 mW per 64x28 and 1.5 mW per 256x64), and the worst point is at

@@ -360,8 +360,11 @@ and capped at 32% of cells, and the base aims near 20% to leave room for the
 ECO.
 
 Every flop is a scan flop (SDFH, whose QN output inverts the chain). There are
-fifteen core chains and one ``reg_clk`` chain, stitched by placement, and no
-chain ends on a synchronizer's first stage.
+fifteen core chains and one ``reg_clk`` chain, and no chain ends on a
+synchronizer's first stage. They are stitched by location at placement and
+again along the clock tree once it is built, so that a chain takes the flops
+of a clock leaf together. A shift hop within one leaf then has no skew to
+make up, and most hops meet hold with no buffer.
 
 Timing ECO
 ----------
@@ -398,3 +401,13 @@ RTL freeze
 The RTL is frozen at commit ``0c4022d``, the last change to ``rtl/``, from
 which the base revision was signed off at 820 MHz. Later RTL changes need a
 reason from a report, a review or a failing test.
+
+Frozen base
+-----------
+
+The timing ECO starts from the base database of *Closure of the base*
+(run 06), which ``make finish`` at commit ``3da93ec`` rebuilds from the
+frozen RTL. Its netlist has SHA-256
+``9642c912cf6aedf3b0e44a604ea4b0e027a0ef3c614d767976b2fdc9fc840f12`` and
+holds 56,482 standard cells, taps and fillers aside, so the ECO may change
+at most 1,694 of them.
