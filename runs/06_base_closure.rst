@@ -118,7 +118,7 @@ The project's own checks passed on the same database: ``make limits-check``
    * - Standard cells, taps and fillers aside
      - 60,055
      - 56,482
-   * - Port skew, clock skew at typical
+   * - Port skew at SS, clock skew
      - 13.2 ps, 36.7 ps
      - 12.9 ps, 38.2 ps
    * - core_clk insertion at SS, mean / latest

@@ -16,3 +16,21 @@ bosham_bas,setup_slack_ns,0.139734
 bosham_bas,synth_cells,50779
 bosham_bas,timed_endpoints,47846
 bosham_bas,wire_length_um,417309
+bosham_bas_eco,bench_ba_cycles_per_word,1
+bosham_bas_eco,bench_ba_latency_contention_cycles,108
+bosham_bas_eco,bench_ba_latency_cycles,18
+bosham_bas_eco,bench_bank_update_cycles,3
+bosham_bas_eco,cell_area_um2,8701.93
+bosham_bas_eco,core_area_um2,30929.9
+bosham_bas_eco,die_area_um2,32477.5
+bosham_bas_eco,eco_changed_share,0
+bosham_bas_eco,excepted_endpoints,336
+bosham_bas_eco,exceptions,10
+bosham_bas_eco,hold_slack_ns,0.011534
+bosham_bas_eco,max_delays_ns,11.1765
+bosham_bas_eco,period_ns,1.1765
+bosham_bas_eco,power_mw,56.584
+bosham_bas_eco,setup_slack_ns,0.096734
+bosham_bas_eco,synth_cells,50779
+bosham_bas_eco,timed_endpoints,47846
+bosham_bas_eco,wire_length_um,417309
