@@ -264,4 +264,6 @@ leaves:
 
 The block's figures hold with the SRAMs at their specified power (3.0 mW per
 64x256, 0.6 mW per 64x28 and 1.5 mW per 256x64), and the worst point is at
-the 64x28 SRAM of bank 1. The ECO revision's drop has not been measured.
+the 64x28 SRAM of bank 1. At 850 MHz the same layout draws more current,
+and its drop is 2.00% on VDD and 1.92% on VSS (run 07), which leaves the
+chip's grid 0.50% and 0.58%.

@@ -90,3 +90,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0 (1,962 at the first global route)
      - 0
      - 16,792
+   * - ``07_timing_eco.rst`` (timing ECO at 850 MHz on run 06)
+     - ECO stage, GDS, whole sign-off, SIGNOFF PASS
+     - sign-off +96.7 at 850 MHz, 0 changed instances
+     - 0
+     - +11.9 (sign-off +11.5)
+     - 0
+     - 0
+     - 16,792
