@@ -166,3 +166,14 @@ congestion-image: $(PLACE_DB)
 image-routed: $(FINAL_DB)
 	$(call layout_image,$(ROUTED_IMAGE),routed,$(FINAL_DIR)/$(TOP).def,0.45)
 	test $$(stat -c %s $(ROUTED_IMAGE)) -lt 300000
+
+# Hold buffers by class on the routed database, with each class's hold slack
+# once the buffers are taken out (scripts/hold_classes.tcl)
+HOLD_CLASSES_DIR := $(HOLD_DIR)/classes
+.PHONY: hold-classes
+hold-classes: $(HOLD_DB)
+	mkdir -p $(HOLD_CLASSES_DIR)
+	$(LAYOUT_ENV) DB=$(HOLD_DB) SPEF=$(HOLD_DIR)/$(TOP).spef OUT=$(HOLD_CLASSES_DIR) STRIP=1 \
+	  $(PNR) scripts/hold_classes.tcl > $(HOLD_CLASSES_DIR)/hold_classes.log 2>&1 \
+	  || { tail -n 20 $(HOLD_CLASSES_DIR)/hold_classes.log; exit 1; }
+	cat $(HOLD_CLASSES_DIR)/hold_classes.rpt

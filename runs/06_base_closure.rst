@@ -2,8 +2,8 @@ Closure of the base: hold buffers, and a fresh sign-off
 =======================================================
 
 Run 05 signed off the base with 6,102 hold buffers on 50,779 synthesized
-cells. We split them by class with ``scripts/hold_classes.tcl`` on the routed
-database of run 05 (``make finish`` at that time), following each chain of
+cells. We split them by class with ``scripts/hold_classes.tcl`` (now
+``make hold-classes``) on the routed database of run 05, following each chain of
 hold buffers to the pins it feeds, and then took the buffers out in the same
 session to see what each class needed::
 

@@ -61,6 +61,21 @@ one layout. The figures above come from the layout that the flow at commit `3da9
 builds; no later commit changes the RTL, the constraints or the flow
 scripts behind it.
 
+The ECO timed the frozen base at 1176.5 ps on its extracted wires and
+repaired in rounds only what failed. Nothing failed, so it changed no cell
+(run 07; `make eco-demo` shows the same stage closing 1000 ps with 859
+changes):
+
+| Round | Repair | Setup WNS / TNS, SS | Hold WNS / TNS, FF | Added | Removed | Resized | Moved |
+|---|---|---|---|---|---|---|---|
+| 0 | none (base) | +89.5 / 0 ps | +11.9 / 0 ps | 0 | 0 | 0 | 0 |
+| 1 | none, timing met | +89.5 / 0 ps | +11.9 / 0 ps | 0 | 0 | 0 | 0 |
+
+These are the flow's own figures; sign-off read +96.7 ps and +11.5 ps. The
+ECO configuration's `[frozen]` start is the base's routed database before
+fill, because the ECO fills the rows again and sign-off refuses a start
+equal to the final layout.
+
 The frozen base of the ECO is the database that `make finish` at commit
 `3da93ec` rebuilds from the RTL frozen at `0c4022d`. Its netlist has SHA-256
 `9642c912cf6aedf3b0e44a604ea4b0e027a0ef3c614d767976b2fdc9fc840f12`.
