@@ -108,6 +108,22 @@ the base):
      -
      - 0 added, 0 removed, 0 resized, 0 moved
 
+Lines of the two sign-off reports (``report.json``), the base of run 06
+first::
+
+    base  setup/func/SS         0.13973 ns, u_counters.g_lane_counter[26].count[0]$_SDFF_PP0_/QN to ...count[31]$_SDFF_PP0_/D
+    base  hold/func/FF          0.011534 ns, reg_write to u_reg_port.write_pin$_DFF_P_/D
+    base  output_hold/func/FF   0.050801 ns, u_ba_asm.u_skid.out_data[27]$_SDFFE_PP0P_/QN to ba_tdata[27]
+    base  setup/scan_shift/SS   5.543 ns, lane_tvalid[4] to u_lane[4].u_rx.pin_last[0]$_DFFE_PP_/D
+    base  drop/VDD              1.951 % (at most 2.5), 13.7 mV at u_bank[1].u_window.u_ram (133.567, 148.944)
+    base  drop/VSS              1.8701 % (at most 2.5), 13.1 mV at u_bank[1].u_window.u_ram (133.567, 148.56)
+    eco   setup/func/SS         0.096734 ns, u_counters.g_lane_counter[26].count[0]$_SDFF_PP0_/QN to ...count[31]$_SDFF_PP0_/D
+    eco   hold/func/FF          0.011534 ns, reg_write to u_reg_port.write_pin$_DFF_P_/D
+    eco   output_hold/func/FF   0.050801 ns, u_ba_asm.u_skid.out_data[27]$_SDFFE_PP0P_/QN to ba_tdata[27]
+    eco   setup/scan_shift/SS   5.543 ns, lane_tvalid[4] to u_lane[4].u_rx.pin_last[0]$_DFFE_PP_/D
+    eco   drop/VDD              2.0031 % (at most 2.5), 14 mV at u_bank[1].u_window.u_ram (133.567, 148.944)
+    eco   drop/VSS              1.9209 % (at most 2.5), 13.4 mV at u_bank[1].u_window.u_ram (133.567, 148.56)
+
 Repair at a tighter period
 --------------------------
 
