@@ -58,7 +58,7 @@ signoff/bosham_bas_eco.toml` gave SIGNOFF PASS on the ECO revision
 (run 07), with `runs/signoff.csv` recorded for both. The base already meets
 850 MHz, so the ECO's one round changed no cell and the two revisions share
 one layout. The figures above come from the layout that the flow at commit `3da93ec`
-builds; no later commit changes the RTL, the constraints or the flow
+builds; no later commit changes the base's RTL, constraints or flow
 scripts behind it.
 
 The ECO timed the frozen base at 1176.5 ps on its extracted wires and
@@ -79,6 +79,17 @@ equal to the final layout.
 The frozen base of the ECO is the database that `make finish` at commit
 `3da93ec` rebuilds from the RTL frozen at `0c4022d`. Its netlist has SHA-256
 `9642c912cf6aedf3b0e44a604ea4b0e027a0ef3c614d767976b2fdc9fc840f12`.
+
+**Release 1.0 is commit `c3d5cf3`** (tag `v1.0`). At that commit
+`signoff run signoff/bosham_bas.toml --release` and `signoff run
+signoff/bosham_bas_eco.toml --release` both gave SIGNOFF PASS (29 and 30
+checks passed, lock and record included, nothing open). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of `358f87b`, which has the
+same RTL, constraints, flow and configurations, rebuilt both revisions with
+the same netlist and DEF byte for byte, gave SIGNOFF PASS for both and
+passed every project check. Its lock check had nothing to compare there,
+since a clean checkout stands apart from the locked copy. That run took
+1 h 12 min on 15 cores, and its largest process peaked at 9.8 GB.
 
 Open and worth watching:
 
@@ -115,7 +126,8 @@ count. `.ci/run` calls it from a clean checkout, in about 9 minutes.
 off: synthesis, the base to GDS, the timing ECO on it, the whole sign-off
 run of each configuration and the project's own checks of each (limits,
 scan shift, four-state reset run, floorplan, equivalence of the routed and
-ECO netlists). `make signoff SIGNOFF_FLAGS=--release` is the release run.
+ECO netlists), in 1 h 12 min with 9.8 GB at most in one process.
+`make signoff SIGNOFF_FLAGS=--release` is the release run.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make hold` (hold repair on the extracted wires), `make finish` (GDS),
