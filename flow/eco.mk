@@ -14,10 +14,10 @@ ECO_NETLIST := $(ECO_DIR)/$(TOP).v
 ECO_GDS := $(ECO_DIR)/$(TOP).gds
 ECO_SETTINGS := period $(ECO_PERIOD_PS) rounds $(ECO_ROUNDS) margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
   share $(ECO_CHANGE_SHARE) miss $(ECO_ALLOW_MISS)
-ECO_INPUTS := $(ECO_BASE_DB) $(ECO_DIR)/settings.txt $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/eco.tcl \
+ECO_INPUTS := $(ECO_BASE_DB) $(ECO_DIR)/settings.txt $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/path_census.tcl flow/eco.tcl \
   scripts/def_to_gds.py scripts/eco_rounds.py
 
-.PHONY: eco eco-settings eco-demo eco-check eco-check-bad
+.PHONY: eco eco-settings eco-check eco-check-bad
 
 eco: $(ECO_GDS)
 
@@ -38,7 +38,7 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha256
 	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_CHANGE_SHARE=$(ECO_CHANGE_SHARE) ECO_ALLOW_MISS=$(ECO_ALLOW_MISS))
 	python3 scripts/eco_rounds.py $(ECO_DIR)/rounds.csv -o $(ECO_DIR)/rounds.rst
-	grep -E '^(Clock tree|Base|Round|Changed instances|Timing at)' $(ECO_DIR)/eco.log
+	grep -E '^(Clock tree|Base|Round|Census|Changed instances|Timing at)' $(ECO_DIR)/eco.log
 	cat $(ECO_DIR)/rounds.rst $(ECO_DIR)/vt_share.rpt
 
 # Same merge as the finish stage's GDS
@@ -51,15 +51,23 @@ $(ECO_GDS): $(ECO_DB)
 	grep -E '^(Cells|Empty)' $(ECO_DIR)/gds.log
 	ls -l $@
 
-# The same stage at a tighter period, where there is something to repair. It
-# may end short of timing, and shows what the rounds change.
-ECO_DEMO_PERIOD_PS ?= 1000
-ECO_DEMO_DIR ?= $(BUILD)/eco_demo
-eco-demo:
-	$(SUBMAKE) --no-print-directory eco ECO_DIR=$(ECO_DEMO_DIR) ECO_PERIOD_PS=$(ECO_DEMO_PERIOD_PS) ECO_ALLOW_MISS=1
+# The 1 GHz revision: the same stage on the same frozen base, in a folder
+# beside the 850 MHz revision's. Its setup margin is 10 ps, where sign-off
+# read the 850 MHz revision 7 ps better than the flow's last figure.
+ECO_1GHZ_DIR := $(BUILD_TOP)/eco_1ghz
+ECO_1GHZ_VARS := ECO_DIR=$(ECO_1GHZ_DIR) ECO_PERIOD_PS=1000 ECO_SETUP_MARGIN=10
+ECO_1GHZ_TARGETS := eco-1ghz eco-check-1ghz eco-check-bad-1ghz equivalence-eco-1ghz scan-sim-eco-1ghz
+.PHONY: $(ECO_1GHZ_TARGETS) scan-sim-eco
+$(ECO_1GHZ_TARGETS):
+	$(SUBMAKE) --no-print-directory $(patsubst %-1ghz,%,$@) $(ECO_1GHZ_VARS)
+
+# Scan shift through the ECO netlist, as for the base's layout netlists
+scan-sim-eco:
+	$(SUBMAKE) --no-print-directory scan-sim SCAN_NETLISTS=$(ECO_NETLIST) CHECK_DIR=$(ECO_DIR)/check
 
 # Project checks on the ECO database: clock insertion and SLVT share as for
-# the base, macros and clock tree in place, and the change budget
+# the base, macros and clock tree in place, and the change budget; then the
+# changes by unit
 ECO_CHECK_DIR := $(ECO_DIR)/check
 ECO_BASE_CELLS := $(ECO_CHECK_DIR)/base_cells.tsv
 ECO_CELLS := $(ECO_CHECK_DIR)/eco_cells.tsv
@@ -77,6 +85,7 @@ eco-check:
 	$(LAYOUT_ENV) CORE_PERIOD_PS=$(ECO_PERIOD_PS) DB=$(ECO_DB) FACTS=$(ECO_LIMITS) $(PNR) scripts/limits_facts.tcl \
 	  > $(ECO_CHECK_DIR)/eco_limits.log 2>&1 || { tail -n 20 $(ECO_CHECK_DIR)/eco_limits.log; exit 1; }
 	python3 scripts/check_eco.py --limits $(ECO_LIMITS) --base $(ECO_BASE_CELLS) --eco $(ECO_CELLS)
+	python3 scripts/eco_unit_changes.py --base $(ECO_BASE_CELLS) --eco $(ECO_CELLS) -o $(ECO_CHECK_DIR)/unit_changes.rst
 
 # Each bad case is cut from the checked facts and must fail for its own reason:
 # a late clock, an SLVT share over the cap, a moved macro, a moved clock

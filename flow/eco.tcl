@@ -4,6 +4,7 @@
 set threads [ord::thread_count]
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/path_census.tcl
 set_thread_count $threads
 
 define_corners slow fast
@@ -148,6 +149,13 @@ puts $csv [join [list 0 base $setup_wns $setup_tns $hold_wns $hold_tns 0 0 0 0 0
 puts [format "Round 0 at %s ps: setup WNS %s TNS %s, hold WNS %s TNS %s" $period $setup_wns $setup_tns $hold_wns $hold_tns]
 report_timing_at $reports round0
 
+# The failing endpoints of round 0 by unit, read before any repair
+set failing [report_path_census $reports/census_round0.tsv]
+puts "Round 0 census: $failing failing setup endpoints"
+set summary [open $reports/census_round0.tsv.summary]
+puts -nonewline [read $summary]
+close $summary
+
 set filled 1
 set changed 0
 set repairs 0
@@ -267,6 +275,7 @@ foreach scene {slow fast} {
   report_clock_latency -clock {core_clk reg_clk} -scenes $scene > $reports/latency_$scene.rpt
 }
 report_timing_at $reports eco
+puts "Census after the rounds: [report_path_census $reports/census_eco.tsv] failing setup endpoints"
 set share [expr {100.0 * $changed / $base_cells}]
 puts [format "Changed instances: %d of %d standard cells (%.2f%%), limit %d" $changed $base_cells $share $change_limit]
 if {$changed > $change_limit} {

@@ -1,5 +1,5 @@
 # Hand-off views of the finished block for chip integration, for the base
-# revision and for the timing ECO
+# revision (820 MHz) and the two timing-ECO revisions (850 MHz and 1 GHz)
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func scan_shift
@@ -7,18 +7,22 @@ HANDOFF_MODES := func scan_shift
 # Source databases
 # Each revision is named by its database alone, and its GDS and netlist are
 # taken from beside it, so that pointing one variable at another copy moves
-# all three. The ECO's own variables are left alone, because they also name
-# what its stage writes.
-ECO_DB ?= $(BUILD_TOP)/eco/$(TOP).odb
-ECO_PERIOD_PS ?= 1176.5
+# all three. The ECO stage's own variables are left alone, because they
+# also name what its stage writes, and a run of that stage for the 1 GHz
+# revision sets them to its own folder.
+ECO_850_DB := $(BUILD_TOP)/eco/$(TOP).odb
+ECO_1GHZ_DB := $(BUILD_TOP)/eco_1ghz/$(TOP).odb
 HANDOFF_BASE_DB ?= $(FINAL_DB)
-HANDOFF_ECO_DB ?= $(ECO_DB)
+HANDOFF_ECO_DB ?= $(ECO_850_DB)
+HANDOFF_ECO1G_DB ?= $(ECO_1GHZ_DB)
 
 # View folders
 HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
 HANDOFF_WORK ?= $(LAYOUT_DIR)/handoff_work
 ECO_HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff_eco
 ECO_HANDOFF_WORK ?= $(LAYOUT_DIR)/handoff_eco_work
+ECO_1GHZ_HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff_1ghz
+ECO_1GHZ_HANDOFF_WORK ?= $(LAYOUT_DIR)/handoff_1ghz_work
 
 # Each revision's folders, core period, and the rule that builds its database
 HANDOFF_BASE_DIR = $(HANDOFF_DIR)
@@ -28,22 +32,28 @@ HANDOFF_BASE_BUILD := finish
 HANDOFF_BASE_BUILT := $(FINAL_DB)
 HANDOFF_ECO_DIR = $(ECO_HANDOFF_DIR)
 HANDOFF_ECO_WORK = $(ECO_HANDOFF_WORK)
-HANDOFF_ECO_PERIOD_PS = $(ECO_PERIOD_PS)
+HANDOFF_ECO_PERIOD_PS := 1176.5
 HANDOFF_ECO_BUILD := eco
-HANDOFF_ECO_BUILT = $(ECO_DB)
+HANDOFF_ECO_BUILT := $(ECO_850_DB)
+HANDOFF_ECO1G_DIR = $(ECO_1GHZ_HANDOFF_DIR)
+HANDOFF_ECO1G_WORK = $(ECO_1GHZ_HANDOFF_WORK)
+HANDOFF_ECO1G_PERIOD_PS := 1000
+HANDOFF_ECO1G_BUILD := eco-1ghz
+HANDOFF_ECO1G_BUILT = $(ECO_1GHZ_DB)
+HANDOFF_REVISIONS := BASE ECO ECO1G
 
 INTEGRATION_FIGURES ?= $(HANDOFF_WORK)/integration_figures.rst
 HANDOFF_SDC_TOLERANCE_PS := 0.5
 
-.PHONY: handoff handoff-base handoff-eco handoff-sdc-check handoff-sdc-check-base handoff-sdc-check-eco \
-  handoff-sdc-check-bad integration-figures
+.PHONY: handoff handoff-base handoff-eco handoff-1ghz handoff-sdc-check handoff-sdc-check-base \
+  handoff-sdc-check-eco handoff-sdc-check-1ghz handoff-sdc-check-bad integration-figures
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-1ghz
 
-handoff-sdc-check: handoff-sdc-check-base handoff-sdc-check-eco
+handoff-sdc-check: handoff-sdc-check-base handoff-sdc-check-eco handoff-sdc-check-1ghz
 
 # Each revision's rules
-# $(1): BASE or ECO, $(2): base or eco
+# $(1): BASE, ECO or ECO1G, $(2): base, eco or 1ghz
 define handoff_revision
 
 HANDOFF_$(1)_GDS = $$(basename $$(HANDOFF_$(1)_DB)).gds
@@ -147,7 +157,7 @@ endef
 stem_corner = $(lastword $(subst _, ,$(1)))
 stem_mode = $(patsubst %_$(call stem_corner,$(1)),%,$(1))
 
-# $(1): BASE or ECO, $(2): corner, $(3): mode constraints
+# $(1): BASE, ECO or ECO1G, $(2): corner, $(3): mode constraints
 define handoff_sdc
 	mkdir -p $(HANDOFF_$(1)_WORK)
 	rm -f $@
@@ -157,14 +167,14 @@ define handoff_sdc
 	grep -E '^(reference|wrote) ' $(HANDOFF_$(1)_WORK)/$(notdir $(basename $@)).log
 endef
 
-# $(1): BASE or ECO
+# $(1): BASE, ECO or ECO1G
 define handoff_sdc_check
 	python3 scripts/check_handoff_sdc.py --top $(TOP) --tolerance $(HANDOFF_SDC_TOLERANCE_PS) \
 	  --slack $(HANDOFF_$(1)_WORK)/sdc_slack --sdc $(HANDOFF_$(1)_SDCS) | tee $(HANDOFF_$(1)_WORK)/sdc_check.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 endef
 
-# $(1): BASE or ECO, $(2): stem, $(3): constraints, $(4): 1 for a hand-off copy, $(5): table
+# $(1): BASE, ECO or ECO1G, $(2): stem, $(3): constraints, $(4): 1 for a hand-off copy, $(5): table
 define port_slack
 	mkdir -p $(dir $(5))
 	rm -f $(5)
@@ -174,6 +184,7 @@ endef
 
 $(eval $(call handoff_revision,BASE,base))
 $(eval $(call handoff_revision,ECO,eco))
+$(eval $(call handoff_revision,ECO1G,1ghz))
 
 # The check must refuse a copy with one budget changed by 10 ps, and a copy
 # that still reads sign-off's budget file, and the copy's session must refuse
@@ -205,9 +216,9 @@ handoff-sdc-check-bad: $(HANDOFF_DIR)/$(TOP)_func_ss.sdc $(HANDOFF_WORK)/sdc_sla
 	grep 'the constraints read another file' $(HANDOFF_BAD)/outside/session.log
 
 # Figures for doc/integration.rst
-integration-figures: $(foreach rev,BASE ECO,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(rev)_WORK)/clock_latency_$(corner).log)) \
+integration-figures: $(foreach rev,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(rev)_WORK)/clock_latency_$(corner).log)) \
   scripts/integration_figures.py
 	mkdir -p $(dir $(INTEGRATION_FIGURES))
 	python3 scripts/integration_figures.py --out $(INTEGRATION_FIGURES) \
-	  $(foreach rev,BASE ECO,$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(foreach rev,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS), \
 	    --log $(rev) $(HANDOFF_$(rev)_PERIOD_PS) $(corner) $(HANDOFF_$(rev)_WORK)/clock_latency_$(corner).log))
