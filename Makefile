@@ -50,21 +50,38 @@ ci:
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-# Full sign-off of both revisions from a clean checkout: the base to GDS and
-# the timing ECO on it, each configuration's whole sign-off run, then the
-# project's own checks of what the tool does not measure. SIGNOFF_FLAGS takes
+# Full sign-off of the three revisions from a clean checkout: the base to
+# GDS, then the two timing ECOs on it, one after the other, since both read
+# the base's stage stamps; then the three configurations' whole sign-off runs
+# side by side, which build nothing; then the project's own checks of what
+# the tool does not measure, one revision after another. SIGNOFF_FLAGS takes
 # --release or --record.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_ECO_OUT := $(BUILD)/signoff/$(TOP)_eco
+SIGNOFF_1GHZ_CONFIG := signoff/$(TOP)_1ghz.toml
+SIGNOFF_1GHZ_OUT := $(BUILD)/signoff/$(TOP)_1ghz
 SIGNOFF_FLAGS ?=
+SIGNOFF_SIDE_JOBS ?= 5
 SUBMAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
-signoff: finish eco
+.PHONY: signoff-run-base signoff-run-eco signoff-run-1ghz
+
+signoff-run-base:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+signoff-run-eco:
+	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT)
+
+signoff-run-1ghz:
+	$(SIGNOFF) run $(SIGNOFF_1GHZ_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_1GHZ_OUT)
+
+signoff: finish eco eco-1ghz
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
-	$(SUBMAKE) --no-print-directory limits-check scan-sim xprop floorplan-check equivalence-final || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) || status=1; \
-	$(SUBMAKE) --no-print-directory eco-check equivalence-eco || status=1; \
+	$(SUBMAKE) --no-print-directory -j 3 -k -O signoff-run-base signoff-run-eco signoff-run-1ghz \
+	  SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || status=1; \
+	$(SUBMAKE) --no-print-directory -k limits-check scan-sim xprop floorplan-check equivalence-final || status=1; \
+	$(SUBMAKE) --no-print-directory -k eco-check equivalence-eco scan-sim-eco || status=1; \
+	$(SUBMAKE) --no-print-directory -k eco-check-1ghz equivalence-eco-1ghz scan-sim-eco-1ghz || status=1; \
 	echo "signoff: exit $$status"; \
 	exit $$status
