@@ -28,16 +28,19 @@ ECO_1GHZ_HANDOFF_WORK ?= $(LAYOUT_DIR)/handoff_1ghz_work
 HANDOFF_BASE_DIR = $(HANDOFF_DIR)
 HANDOFF_BASE_WORK = $(HANDOFF_WORK)
 HANDOFF_BASE_PERIOD_PS := 1219.5
+HANDOFF_BASE_LABEL := base
 HANDOFF_BASE_BUILD := finish
 HANDOFF_BASE_BUILT := $(FINAL_DB)
 HANDOFF_ECO_DIR = $(ECO_HANDOFF_DIR)
 HANDOFF_ECO_WORK = $(ECO_HANDOFF_WORK)
 HANDOFF_ECO_PERIOD_PS := 1176.5
+HANDOFF_ECO_LABEL := eco-850mhz
 HANDOFF_ECO_BUILD := eco
 HANDOFF_ECO_BUILT := $(ECO_850_DB)
 HANDOFF_ECO1G_DIR = $(ECO_1GHZ_HANDOFF_DIR)
 HANDOFF_ECO1G_WORK = $(ECO_1GHZ_HANDOFF_WORK)
 HANDOFF_ECO1G_PERIOD_PS := 1000
+HANDOFF_ECO1G_LABEL := eco-1ghz
 HANDOFF_ECO1G_BUILD := eco-1ghz
 HANDOFF_ECO1G_BUILT = $(ECO_1GHZ_DB)
 HANDOFF_REVISIONS := BASE ECO ECO1G
@@ -221,4 +224,4 @@ integration-figures: $(foreach rev,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDO
 	mkdir -p $(dir $(INTEGRATION_FIGURES))
 	python3 scripts/integration_figures.py --out $(INTEGRATION_FIGURES) \
 	  $(foreach rev,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS), \
-	    --log $(rev) $(HANDOFF_$(rev)_PERIOD_PS) $(corner) $(HANDOFF_$(rev)_WORK)/clock_latency_$(corner).log))
+	    --log $(HANDOFF_$(rev)_LABEL) $(HANDOFF_$(rev)_PERIOD_PS) $(corner) $(HANDOFF_$(rev)_WORK)/clock_latency_$(corner).log))
