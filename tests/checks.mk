@@ -127,3 +127,45 @@ limits-check-bad:
 	  --floorplan $(FLOORPLAN_CASES)/floorplan_facts.json --layout $(FLOORPLAN_CASES)/placed_facts.json \
 	  > $(LIMITS_DIR)/no_tree.txt
 	grep '^FAIL core_clk insertion delay: no clock tree' $(LIMITS_DIR)/no_tree.txt
+
+# Stand-in for the bench runs of the 1 GHz revision. The locked bench's
+# watchdog fails a run when 30,000 core cycles pass with PPDUs in flight and
+# no transfer, counted from the last transfer, or from cycle 0 before the
+# first. The sessions run sets up 256 sessions over the register port before
+# its first PPDU, which takes more than 30,000 core cycles at a core period
+# of 1.0 ns or less, so the watchdog fires as that PPDU is sent. This copy
+# of the bench starts the count when a PPDU is sent with none in flight, and
+# runs every bench run at the 1 GHz period.
+BENCH_1GHZ_DIR := $(CHECK_DIR)/bench_1ghz
+BENCH_WATCHDOG_PATCH := tests/cases/bench/watchdog_from_first_send.patch
+BENCH_1GHZ = BENCH_DESIGN=design_1ghz.json BENCH_TB=$(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv
+.PHONY: bench-1ghz bench-1ghz-bad
+
+$(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv: tb/bosham_bas_tb.sv $(BENCH_WATCHDOG_PATCH)
+	rm -rf $(BENCH_1GHZ_DIR)/copy && mkdir -p $(BENCH_1GHZ_DIR)/copy
+	cp --parents tb/bosham_bas_tb.sv $(BENCH_1GHZ_DIR)/copy
+	patch -s -d $(BENCH_1GHZ_DIR)/copy -p1 < $(BENCH_WATCHDOG_PATCH)
+
+bench-1ghz: $(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv
+	$(BENCH_1GHZ) BENCH_BUILD=$(BENCH_1GHZ_DIR)/build bash tests/run_bench.sh
+
+# The locked bench as it stands must fail the sessions run alone, on its
+# watchdog; and the copy must still catch a hang: with the lanes never ready
+# (tests/cases/bench/lane_never_ready.patch), its watchdog must fire.
+BENCH_HANG_PATCH := tests/cases/bench/lane_never_ready.patch
+bench-1ghz-bad: $(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv
+	! BENCH_DESIGN=design_1ghz.json BENCH_BUILD=$(BENCH_1GHZ_DIR)/locked bash tests/run_bench.sh \
+	  > $(BENCH_1GHZ_DIR)/locked.txt 2>&1
+	grep -E '^(FAIL|bench:)' $(BENCH_1GHZ_DIR)/locked.txt
+	grep -q '^FAIL  +test=sessions +seed=7 ' $(BENCH_1GHZ_DIR)/locked.txt
+	grep -q 'no transfer for 30000 cycles' $(BENCH_1GHZ_DIR)/locked.txt
+	grep -q '^bench: 12 runs, 1 failed$$' $(BENCH_1GHZ_DIR)/locked.txt
+	rm -rf $(BENCH_1GHZ_DIR)/hang && mkdir -p $(BENCH_1GHZ_DIR)/hang
+	cp --parents $(RTL) $(BENCH_1GHZ_DIR)/hang
+	patch -s -d $(BENCH_1GHZ_DIR)/hang -p1 < $(BENCH_HANG_PATCH)
+	python3 -c "import json; d = json.load(open('design_1ghz.json')); d['bench']['plusargs'] = ['+test=workload +seed=1']; \
+	  json.dump(d, open('$(BENCH_1GHZ_DIR)/hang/design.json', 'w'))"
+	! $(BENCH_1GHZ) BENCH_DESIGN=$(BENCH_1GHZ_DIR)/hang/design.json BENCH_RTL_ROOT=$(BENCH_1GHZ_DIR)/hang \
+	  BENCH_BUILD=$(BENCH_1GHZ_DIR)/hang/build bash tests/run_bench.sh > $(BENCH_1GHZ_DIR)/hang.txt 2>&1
+	grep -E '^(FAIL|bench:)' $(BENCH_1GHZ_DIR)/hang.txt
+	grep -q 'no transfer for 30000 cycles' $(BENCH_1GHZ_DIR)/hang.txt
