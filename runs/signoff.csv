@@ -16,6 +16,24 @@ bosham_bas,setup_slack_ns,0.139734
 bosham_bas,synth_cells,50779
 bosham_bas,timed_endpoints,47846
 bosham_bas,wire_length_um,417309
+bosham_bas_1ghz,bench_ba_cycles_per_word,1
+bosham_bas_1ghz,bench_ba_latency_contention_cycles,108
+bosham_bas_1ghz,bench_ba_latency_cycles,18
+bosham_bas_1ghz,bench_bank_update_cycles,3
+bosham_bas_1ghz,cell_area_um2,8701.52
+bosham_bas_1ghz,core_area_um2,30929.9
+bosham_bas_1ghz,die_area_um2,32477.5
+bosham_bas_1ghz,eco_changed_share,0.0160582
+bosham_bas_1ghz,excepted_endpoints,336
+bosham_bas_1ghz,exceptions,10
+bosham_bas_1ghz,hold_slack_ns,0.009682
+bosham_bas_1ghz,max_delays_ns,11
+bosham_bas_1ghz,period_ns,1
+bosham_bas_1ghz,power_mw,62.9715
+bosham_bas_1ghz,setup_slack_ns,0.013575
+bosham_bas_1ghz,synth_cells,50779
+bosham_bas_1ghz,timed_endpoints,47846
+bosham_bas_1ghz,wire_length_um,417391
 bosham_bas_eco,bench_ba_cycles_per_word,1
 bosham_bas_eco,bench_ba_latency_contention_cycles,108
 bosham_bas_eco,bench_ba_latency_cycles,18
