@@ -169,3 +169,22 @@ bench-1ghz-bad: $(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv
 	  BENCH_BUILD=$(BENCH_1GHZ_DIR)/hang/build bash tests/run_bench.sh > $(BENCH_1GHZ_DIR)/hang.txt 2>&1
 	grep -E '^(FAIL|bench:)' $(BENCH_1GHZ_DIR)/hang.txt
 	grep -q 'no transfer for 30000 cycles' $(BENCH_1GHZ_DIR)/hang.txt
+
+# The same copy of the bench on the 1 GHz revision's netlist, for the
+# gate-level sessions run: the platform's cell models (with the LVT and SLVT
+# ones generated), the macro models, a random start state, and the sessions
+# run at 1.0 ns. It takes about 25 minutes to build and 15 to run, so it
+# stays out of make signoff.
+GATE_1GHZ_DIR := $(BENCH_1GHZ_DIR)/gate
+GATE_1GHZ_NETLIST := $(BUILD_TOP)/eco_1ghz/$(TOP).v
+.PHONY: gatesim-sessions-1ghz
+gatesim-sessions-1ghz: $(CELL_MODELS) $(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv
+	$(call need,$(GATE_1GHZ_NETLIST))
+	mkdir -p $(GATE_1GHZ_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  --top-module bosham_bas_tb --Mdir $(GATE_1GHZ_DIR)/obj -o sim $(CELL_MODELS) $(MACRO_MODELS) $(GATE_1GHZ_NETLIST) \
+	  model/bas_ref_model.sv $(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv > $(GATE_1GHZ_DIR)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(GATE_1GHZ_DIR)/build.log; exit 1; }
+	$(GATE_1GHZ_DIR)/obj/sim +test=sessions +seed=7 +period_ns=1.0 +verilator+rand+reset+2 > $(GATE_1GHZ_DIR)/sessions.log 2>&1; \
+	  status=$$?; grep -E '^(run |BENCH)' $(GATE_1GHZ_DIR)/sessions.log; \
+	  test $$status -eq 0 && test "$$(grep -v '^- ' $(GATE_1GHZ_DIR)/sessions.log | tail -n 1)" = "BENCH PASS"
