@@ -1,20 +1,25 @@
 Bosham-BAS integration notes
 ============================
 
-Bosham-BAS is delivered as one hard macro per radio, four per chip, in two
-revisions with the same outline, pins and abstract. The base revision runs
-``core_clk`` at 820 MHz (1219.5 ps) and is signed off (run 06). The 850 MHz
-revision (1176.5 ps) comes from the timing ECO on the base (run 07). The
-base already meets 850 MHz, so the ECO changed no cell, and both revisions
-share one layout: they differ only in the period that their views and
-constraints carry. This page gives what the chip integrator needs beyond
-*Bosham-BAS interface*.
+Bosham-BAS is delivered as one hard macro per radio, four per chip, in three
+revisions with the same outline, pins, power grid, clock tree and abstract.
+The base revision runs ``core_clk`` at 820 MHz (1219.5 ps) and is signed off
+(run 06). The 850 MHz revision (1176.5 ps) comes from the timing ECO on the
+base (run 07) and is signed off. The base already meets 850 MHz, so that ECO
+changed no cell, and the two revisions share one layout: they differ only in
+the period that their views and constraints carry. The 1 GHz revision
+(1000 ps) comes from the same ECO on the same base (run 08). It resized or
+swapped 880 cells, added 2 buffers and moved 25 cells, so its netlist,
+parasitics and timing views are its own. It meets every timing, clock and
+IR-drop target in sign-off, but is not signed off: the locked testbench
+fails one run at 1.0 ns on its own watchdog (run 08). This page gives what
+the chip integrator needs beyond *Bosham-BAS interface*.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions (``make handoff-base``
-and ``make handoff-eco`` build one). Each revision is named by its database,
+``make handoff`` builds the views of the three revisions (``make handoff-base``,
+``make handoff-eco`` and ``make handoff-1ghz`` build one). Each revision is named by its database,
 and its GDS and netlist are taken from beside it:
 
 .. list-table::
@@ -28,13 +33,17 @@ and its GDS and netlist are taken from beside it:
      - 1219.5 ps
      - ``build/bosham_bas/final/bosham_bas.odb`` (``HANDOFF_BASE_DB``)
      - ``build/bosham_bas/handoff/``
-   * - ECO
+   * - ECO, 850 MHz
      - 1176.5 ps
      - ``build/bosham_bas/eco/bosham_bas.odb`` (``HANDOFF_ECO_DB``)
      - ``build/bosham_bas/handoff_eco/``
+   * - ECO, 1 GHz
+     - 1000 ps
+     - ``build/bosham_bas/eco_1ghz/bosham_bas.odb`` (``HANDOFF_ECO1G_DB``)
+     - ``build/bosham_bas/handoff_1ghz/``
 
 A database is taken as it stands and never rebuilt. Only a missing one is
-built, by ``make finish`` or ``make eco``, and a database named elsewhere
+built, by ``make finish``, ``make eco`` or ``make eco-1ghz``, and a database named elsewhere
 through the variables is never built. Each folder holds:
 
 .. list-table::
@@ -69,11 +78,13 @@ driving-cell line is left out of those constraints, so that the port driver
 is not counted into every arc and then again by the chip. The cells take
 their SS, TT or FF library with the corner. The SRAMs have a typical view
 only, which the constraints derate by 10% at every corner. A view carries no
-clock period, so the two revisions' views of one database are the same file,
-and the period reaches the chip through the constraints.
+clock period, so the base's and the 850 MHz revision's views of their one
+database are the same file, and the period reaches the chip through the
+constraints. The 1 GHz revision's views come from its own database.
 
 The rule ends by checking the views, and writes the result to
-``check.txt`` in ``handoff_work/`` (``handoff_eco_work/`` for the ECO). Every
+``check.txt`` in ``handoff_work/`` (``handoff_eco_work/`` and
+``handoff_1ghz_work/`` for the ECO revisions). Every
 port of the netlist must have a LEF pin on its edge, each Liberty view must
 read back with every port and with arcs on every port but ``scan_en``, the
 TT and FF views must give a smaller clock-to-output than the SS view on
@@ -109,6 +120,8 @@ copy that contains ``source`` or names ``/opt/signoff``. On the run 05
 database, and on a copy of it standing in for the ECO database, all 84 pairs
 of each revision agreed exactly. Those were the runs of the check's
 development; ``make handoff`` runs it again on the databases it delivers.
+On the run 08 database of the 1 GHz revision, its 84 pairs also agreed
+exactly (largest difference 0.000 ps).
 ``make handoff-sdc-check-bad`` sees it fail on a copy whose user-list budget
 is 10 ps larger (setup 344.651 ps against 354.651 ps) and on the mode file
 itself, whose session also stops at its ``source`` line.
@@ -148,28 +161,39 @@ finished database with its extracted parasitics under the functional
 constraints, one corner a session. Earliest and latest are the early and
 late arrivals at register clock pins with the 5% derates, and mean is the
 arrival that the budgets count from. The figures are from the run 06
-database and from the ECO database built on it, which gave the same figures
-to the tenth of a picosecond, since the ECO moved no clock-tree cell:
+database, from the 850 MHz database built on it, which gave the same figures
+to the tenth of a picosecond since that ECO changed no cell, and from the
+1 GHz database of run 08. That ECO resized registers too, which changes the
+load on some clock pins, and it moved no clock-tree cell. Its latest
+arrival moved by 0.2 ps at SS and by 0.1 ps at TT and FF:
 
-.. list-table:: Clock insertion delay of both revisions in ps, earliest / mean / latest
+.. list-table:: Clock insertion delay in ps, earliest / mean / latest
    :header-rows: 1
 
-   * - Clock
+   * - Revision
+     - Clock
      - SS
      - TT
      - FF
-   * - ``core_clk``
+   * - base and 850 MHz
+     - ``core_clk``
      - 176.7 / 204.3 / 251.1
      - 130.0 / 151.4 / 185.4
      - 103.5 / 122.6 / 151.1
-   * - ``reg_clk``
+   * - 1 GHz
+     - ``core_clk``
+     - 176.7 / 204.3 / 250.9
+     - 130.0 / 151.4 / 185.5
+     - 103.5 / 122.6 / 151.2
+   * - all three
+     - ``reg_clk``
      - 75.0 / 82.4 / 90.1
      - 53.4 / 59.1 / 64.6
      - 41.8 / 46.4 / 50.8
 
-``make integration-figures`` writes this table for both revisions to
+``make integration-figures`` writes this table for each revision to
 ``build/bosham_bas/handoff_work/integration_figures.rst``, and is rerun
-when either database changes.
+when a database changes.
 
 Resets
 ------
@@ -218,7 +242,7 @@ Test pins
      - Clock ports
    * - Functional
      - 0
-     - ``core_clk`` at 820 or 850 MHz, ``reg_clk`` at 200 MHz
+     - ``core_clk`` at 820 MHz, 850 MHz or 1 GHz, ``reg_clk`` at 200 MHz
    * - Scan shift
      - 1
      - both at the 100 MHz shift clock
@@ -266,4 +290,27 @@ The block's figures hold with the SRAMs at their specified power (3.0 mW per
 64x256, 0.6 mW per 64x28 and 1.5 mW per 256x64), and the worst point is at
 the 64x28 SRAM of bank 1. At 850 MHz the same layout draws more current,
 and its drop is 2.00% on VDD and 1.92% on VSS (run 07), which leaves the
-chip's grid 0.50% and 0.58%.
+chip's grid 0.50% and 0.58%. The 1 GHz revision draws 63.0 mW on the
+workload run (45.7 mW of it the SRAMs), and its drop is 2.26% on VDD and
+2.17% on VSS, again worst at the 64x28 SRAM of bank 1 (run 08). That leaves
+the chip's grid only 0.24% and 0.33%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Power (workload run)
+     - Block's drop, VDD / VSS
+     - Left for the chip's grid, VDD / VSS
+   * - base, 820 MHz (run 06)
+     - 55.3 mW
+     - 1.95% / 1.87%
+     - 0.55% / 0.63%
+   * - 850 MHz (run 07)
+     - 56.6 mW
+     - 2.00% / 1.92%
+     - 0.50% / 0.58%
+   * - 1 GHz (run 08)
+     - 63.0 mW
+     - 2.26% / 2.17%
+     - 0.24% / 0.33%

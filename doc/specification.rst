@@ -27,7 +27,8 @@ Targets
      - Target
    * - Core clock
      - 820 MHz (1.2195 ns) in the base revision, 850 MHz (1.1765 ns) after
-       the timing ECO, at SS, 0.63 V, 100 C with 5% OCV; hold also at FF
+       the timing ECO, and 1 GHz (1.0 ns) for the faster grade made by the
+       same ECO, at SS, 0.63 V, 100 C with 5% OCV; hold also at FF
    * - Register clock
      - 200 MHz, asynchronous to the core
    * - Scan shift
@@ -69,7 +70,7 @@ Clocks, resets and modes
      - Scan shift
      - Drives
    * - ``core_clk``
-     - 820 MHz, 850 MHz after the ECO
+     - 820 MHz, 850 MHz after the ECO, 1 GHz in the faster grade
      - 100 MHz
      - everything but the register port
    * - ``reg_clk``
@@ -376,6 +377,11 @@ macro or a clock-tree cell. We therefore close the base with its 850 MHz
 slack already recorded, aiming at no more than about 30 ps to recover. Every
 round reports WNS, TNS and its count of changed instances, and the ECO
 database is proved equivalent to the frozen netlist.
+
+The 1 GHz grade is a third revision of the same hard macro, made by the
+same ECO under the same rules from the same frozen base, with the port
+budgets at the same shares of 1000 ps. It has its own sign-off
+configuration and a folder beside the 850 MHz revision's.
 
 Verification
 ------------

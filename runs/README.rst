@@ -98,3 +98,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - 16,792
+   * - ``08_1ghz_eco.rst`` (timing ECO at 1 GHz on run 06)
+     - ECO stage, GDS, whole sign-off; bench items open on the locked bench's watchdog
+     - -87.0 at 1 GHz before, +7.1 after one round (sign-off +13.6), 907 changed instances
+     - 0
+     - +9.4 (sign-off +9.7)
+     - 0
+     - 0
+     - 16,792
