@@ -167,7 +167,9 @@ The test command is
     make ci
 
 It runs the unit tests, the sign-off tool's lock, design, bench, mutant and
-coverage checks, synthesis and the layout flow through placement,
+coverage checks, the bench at 1.0 ns with the watchdog count started at the
+first send and its bad cases (`make bench-1ghz`, `make bench-1ghz-bad`),
+synthesis and the layout flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, and the project's own checks (floorplan, scan shift, four-state
 reset run, and each check on its bad case), and ends with a pass and fail
