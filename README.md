@@ -173,7 +173,7 @@ synthesis and the layout flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, and the project's own checks (floorplan, scan shift, four-state
 reset run, and each check on its bad case), and ends with a pass and fail
-count. `.ci/run` calls it from a clean checkout, in about 9 minutes.
+count. `.ci/run` calls it from a clean checkout, in about 12 minutes.
 
 `make signoff` rebuilds the three revisions from a clean checkout and
 signs them off: synthesis, the base to GDS, the two timing ECOs on it, the
