@@ -278,6 +278,18 @@ The project's stand-ins, which do not replace sign-off:
 Coverage and the mutant bars were not measured at 1.0 ns. The same RTL
 and bench pass them in the base configuration at 1219.5 ps.
 
+With the four rows in ``tb/pending``, ``signoff run
+signoff/bosham_bas_1ghz.toml -j 8`` at commit ``0fd7e99`` ran the whole
+configuration again in 29 minutes. Every figure matched the recorded ones
+(record, 20 of 20), and it ended::
+
+    OPEN  bench        15 of 16 items passed
+    OPEN  coverage     1 of 2 items passed
+    OPEN  mutants      0 of 1 items passed
+    OPEN  gatesim      22 of 24 items passed
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN bosham_bas_1ghz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 

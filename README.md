@@ -82,8 +82,10 @@ The bench, coverage, mutant and gate-level items that this run stops are in
 count starts at the first send), `make bench-1ghz-bad` (the locked copy
 fails that run alone, and the patched copy still catches a hang), and
 `make gatesim-sessions-1ghz` (the patched sessions run passes on the 1 GHz
-netlist). The best verdict that the 1 GHz configuration can reach with the
-locked bench is SIGNOFF OPEN.
+netlist). With those rows, `signoff run signoff/bosham_bas_1ghz.toml`
+gives SIGNOFF OPEN (run 08): 26 checks pass, and bench, coverage, mutants
+and gatesim stay open. That is the best verdict that the 1 GHz
+configuration can reach with the locked bench.
 
 The timing ECO times the frozen base on its extracted wires at the new
 period and repairs only what fails, round by round. The tables give the
