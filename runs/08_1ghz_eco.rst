@@ -270,10 +270,9 @@ The project's stand-ins, which do not replace sign-off:
   workload run fails.
 - ``make gatesim-sessions-1ghz`` runs the patched copy's sessions run on
   the 1 GHz netlist with the platform's cell models, from a random start
-  state. An equivalent build by hand, at 8 threads, ran for 25 minutes and
-  then passed the run in 15 (14 frames and 2 null frames checked,
-  0 errors). Unlike the other checks, this one has not been seen failing on
-  a bad netlist.
+  state. At commit ``8c36605`` it took 42 minutes to build and run, and
+  passed (14 frames and 2 null frames checked, 0 errors). Unlike the other
+  checks, this one has not been seen failing on a bad netlist.
 
 Coverage and the mutant bars were not measured at 1.0 ns. The same RTL
 and bench pass them in the base configuration at 1219.5 ps.
