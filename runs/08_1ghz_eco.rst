@@ -289,6 +289,27 @@ configuration again in 29 minutes. Every figure matched the recorded ones
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF OPEN bosham_bas_1ghz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
 
+The three revisions from a clean checkout
+-----------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of
+``71e4cea`` with the locked copy beside it, under GNU time: 56 min 16 s,
+and a maximum resident set of 9.3 GB. The three layouts were rebuilt in
+about 5 minutes. Their netlists and DEFs matched the working tree's byte for
+byte (1 GHz netlist SHA-256 ``f52c28e1...``). The three sign-off runs then
+went side by side, five jobs each::
+
+    SIGNOFF FAIL bosham_bas_1ghz (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bosham_bas_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bosham_bas: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Lock and record passed in all three. A release run accepts no pending row,
+so the four open items of the 1 GHz configuration fail there. Its other
+26 checks passed. Every project check passed: limits, scan shift on the
+placed, routed and both ECO netlists, the four-state reset run, floorplan,
+equivalence of the routed netlist with the RTL and of both ECO netlists
+with the base netlist, and both ECO checks.
+
 Not checked
 -----------
 

@@ -135,7 +135,18 @@ Releases are marked by commit. The repository carries no tags.
   watching", except the 1 GHz ones.
 - **Release 1.1 is not made.** Its bar is SIGNOFF PASS with `--release` for
   all three configurations, and the 1 GHz configuration cannot pass while
-  the locked bench fails its sessions run at 1.0 ns.
+  the locked bench fails its sessions run at 1.0 ns. Commit `71e4cea` is
+  where it stands: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout of it, with the locked copy beside it, rebuilt the three
+  revisions with netlists and DEFs byte for byte those of the working tree.
+  The base gave SIGNOFF PASS (29 checks, lock and record included) and the
+  850 MHz revision SIGNOFF PASS (30 checks). The 1 GHz revision gave
+  SIGNOFF FAIL: 26 checks passed, lock and record included, and bench,
+  coverage, mutants and gatesim failed on the sessions run, because a
+  release run accepts no pending row. Every project check of the three
+  revisions passed. Release 1.1 would contain the 1 GHz revision and its
+  hand-off views beside release 1.0's two, and the items listed below stay
+  open.
 
 Open and worth watching:
 
@@ -188,10 +199,13 @@ SIGNOFF_FLAGS=--release` is the release run.
 
 Run time and memory are measured with GNU time around `make`, on this
 project's 15-core machine; they vary from machine to machine and with the
-other load on it. In the check of release 1.0, a clean checkout of
-`d874041` with the locked copy beside it ran the two-revision `make signoff
-SIGNOFF_FLAGS=--release` in 35 min 46 s, with a maximum resident set of
-11.7 GB. The three-revision run has not been measured yet.
+other load on it. The three-revision `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of `71e4cea` took 56 min 16 s, with a maximum resident set
+of 9.3 GB (the largest single process). The three sign-off runs went side by
+side and took most of it. The rebuild of the three layouts took about 5
+minutes. In the check of release 1.0, a clean checkout of `d874041` ran the
+two-revision release run in 35 min 46 s, with a maximum resident set of
+11.7 GB.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make hold` (hold repair on the extracted wires), `make finish` (GDS),
