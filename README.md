@@ -63,7 +63,8 @@ byte for byte the base's, as in run 07, and the 1 GHz netlist has SHA-256
 The base (820 MHz) and the 850 MHz revision are signed off.
 `signoff run signoff/bosham_bas.toml` gave SIGNOFF PASS on the base
 (run 06), and `signoff run signoff/bosham_bas_eco.toml` gave SIGNOFF PASS
-on the 850 MHz revision (run 07). `runs/signoff.csv` records both. The
+on the 850 MHz revision (run 07). `runs/signoff.csv` records the figures
+of all three configurations, the 1 GHz one from run 08. The
 base already meets 850 MHz, so the ECO's one round changed no cell, and the
 two revisions share one layout.
 
