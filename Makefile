@@ -26,7 +26,7 @@ clean:
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS := unit bench-check bench-1ghz bench-1ghz-bad place equivalence early floorplan-check floorplan-check-bad scan-sim scan-sim-bad xprop xprop-bad limits-check-bad
+CI_STEPS := unit bench-check bench-bad place equivalence early floorplan-check floorplan-check-bad scan-sim scan-sim-bad xprop xprop-bad limits-check-bad
 
 unit:
 	@set -e; scripts=$$(ls tests/unit/run_*.sh 2>/dev/null); \

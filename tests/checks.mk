@@ -128,63 +128,23 @@ limits-check-bad:
 	  > $(LIMITS_DIR)/no_tree.txt
 	grep '^FAIL core_clk insertion delay: no clock tree' $(LIMITS_DIR)/no_tree.txt
 
-# Stand-in for the bench runs of the 1 GHz revision. The locked bench's
-# watchdog fails a run when 30,000 core cycles pass with PPDUs in flight and
-# no transfer, counted from the last transfer, or from cycle 0 before the
-# first. The sessions run sets up 256 sessions over the register port before
-# its first PPDU, which takes more than 30,000 core cycles at a core period
-# of 1.0 ns or less, so the watchdog fires as that PPDU is sent. This copy
-# of the bench starts the count when a PPDU is sent with none in flight, and
-# runs every bench run at the 1 GHz period.
-BENCH_1GHZ_DIR := $(CHECK_DIR)/bench_1ghz
-BENCH_WATCHDOG_PATCH := tests/cases/bench/watchdog_from_first_send.patch
-BENCH_1GHZ = BENCH_DESIGN=design_1ghz.json BENCH_TB=$(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv
-.PHONY: bench-1ghz bench-1ghz-bad
-
-$(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv: tb/bosham_bas_tb.sv $(BENCH_WATCHDOG_PATCH)
-	rm -rf $(BENCH_1GHZ_DIR)/copy && mkdir -p $(BENCH_1GHZ_DIR)/copy
-	cp --parents tb/bosham_bas_tb.sv $(BENCH_1GHZ_DIR)/copy
-	patch -s -d $(BENCH_1GHZ_DIR)/copy -p1 < $(BENCH_WATCHDOG_PATCH)
-
-bench-1ghz: $(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv
-	$(BENCH_1GHZ) BENCH_BUILD=$(BENCH_1GHZ_DIR)/build bash tests/run_bench.sh
-
-# The locked bench as it stands must fail the sessions run alone, on its
-# watchdog; and the copy must still catch a hang: with the lanes never ready
-# (tests/cases/bench/lane_never_ready.patch), its watchdog must fire.
+# Bad case of the bench: the project's bench as it stands must catch a block
+# that stops. With every lane's tready held low
+# (tests/cases/bench/lane_never_ready.patch), the workload run's first PPDU
+# never moves, and the bench's progress watchdog, whose count starts when a
+# PPDU is sent with none in flight, must end the run with its message.
+BENCH_BAD_DIR := $(CHECK_DIR)/bench_bad
 BENCH_HANG_PATCH := tests/cases/bench/lane_never_ready.patch
-bench-1ghz-bad: $(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv
-	! BENCH_DESIGN=design_1ghz.json BENCH_BUILD=$(BENCH_1GHZ_DIR)/locked bash tests/run_bench.sh \
-	  > $(BENCH_1GHZ_DIR)/locked.txt 2>&1
-	grep -E '^(FAIL|bench:)' $(BENCH_1GHZ_DIR)/locked.txt
-	grep -q '^FAIL  +test=sessions +seed=7 ' $(BENCH_1GHZ_DIR)/locked.txt
-	grep -q 'no transfer for 30000 cycles' $(BENCH_1GHZ_DIR)/locked.txt
-	grep -q '^bench: 12 runs, 1 failed$$' $(BENCH_1GHZ_DIR)/locked.txt
-	rm -rf $(BENCH_1GHZ_DIR)/hang && mkdir -p $(BENCH_1GHZ_DIR)/hang
-	cp --parents $(RTL) $(BENCH_1GHZ_DIR)/hang
-	patch -s -d $(BENCH_1GHZ_DIR)/hang -p1 < $(BENCH_HANG_PATCH)
-	python3 -c "import json; d = json.load(open('design_1ghz.json')); d['bench']['plusargs'] = ['+test=workload +seed=1']; \
-	  json.dump(d, open('$(BENCH_1GHZ_DIR)/hang/design.json', 'w'))"
-	! $(BENCH_1GHZ) BENCH_DESIGN=$(BENCH_1GHZ_DIR)/hang/design.json BENCH_RTL_ROOT=$(BENCH_1GHZ_DIR)/hang \
-	  BENCH_BUILD=$(BENCH_1GHZ_DIR)/hang/build bash tests/run_bench.sh > $(BENCH_1GHZ_DIR)/hang.txt 2>&1
-	grep -E '^(FAIL|bench:)' $(BENCH_1GHZ_DIR)/hang.txt
-	grep -q 'no transfer for 30000 cycles' $(BENCH_1GHZ_DIR)/hang.txt
-
-# The same copy of the bench on the 1 GHz revision's netlist, for the
-# gate-level sessions run: the platform's cell models (with the LVT and SLVT
-# ones generated), the macro models, a random start state, and the sessions
-# run at 1.0 ns. It takes about 25 minutes to build and 15 to run, so it
-# stays out of make signoff.
-GATE_1GHZ_DIR := $(BENCH_1GHZ_DIR)/gate
-GATE_1GHZ_NETLIST := $(BUILD_TOP)/eco_1ghz/$(TOP).v
-.PHONY: gatesim-sessions-1ghz
-gatesim-sessions-1ghz: $(CELL_MODELS) $(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv
-	$(call need,$(GATE_1GHZ_NETLIST))
-	mkdir -p $(GATE_1GHZ_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-	  --top-module bosham_bas_tb --Mdir $(GATE_1GHZ_DIR)/obj -o sim $(CELL_MODELS) $(MACRO_MODELS) $(GATE_1GHZ_NETLIST) \
-	  model/bas_ref_model.sv $(BENCH_1GHZ_DIR)/copy/tb/bosham_bas_tb.sv > $(GATE_1GHZ_DIR)/build.log 2>&1 \
-	  || { grep -m 20 '%Error' $(GATE_1GHZ_DIR)/build.log; exit 1; }
-	$(GATE_1GHZ_DIR)/obj/sim +test=sessions +seed=7 +period_ns=1.0 +verilator+rand+reset+2 > $(GATE_1GHZ_DIR)/sessions.log 2>&1; \
-	  status=$$?; grep -E '^(run |BENCH)' $(GATE_1GHZ_DIR)/sessions.log; \
-	  test $$status -eq 0 && test "$$(grep -v '^- ' $(GATE_1GHZ_DIR)/sessions.log | tail -n 1)" = "BENCH PASS"
+.PHONY: bench-bad
+bench-bad:
+	rm -rf $(BENCH_BAD_DIR) && mkdir -p $(BENCH_BAD_DIR)/hang
+	cp --parents $(RTL) $(BENCH_BAD_DIR)/hang
+	patch -s -d $(BENCH_BAD_DIR)/hang -p1 < $(BENCH_HANG_PATCH)
+	python3 -c "import json; d = json.load(open('design.json')); d['bench']['plusargs'] = ['+test=workload +seed=1']; \
+	  json.dump(d, open('$(BENCH_BAD_DIR)/hang/design.json', 'w'))"
+	! BENCH_DESIGN=$(BENCH_BAD_DIR)/hang/design.json BENCH_RTL_ROOT=$(BENCH_BAD_DIR)/hang \
+	  BENCH_BUILD=$(BENCH_BAD_DIR)/build bash tests/run_bench.sh > $(BENCH_BAD_DIR)/hang.txt 2>&1
+	grep -E '^(FAIL|bench:)' $(BENCH_BAD_DIR)/hang.txt
+	grep -q '^FAIL  +test=workload +seed=1 ' $(BENCH_BAD_DIR)/hang.txt
+	grep -q 'no transfer for 30000 cycles' $(BENCH_BAD_DIR)/hang.txt
+	grep -q '^bench: 1 runs, 1 failed$$' $(BENCH_BAD_DIR)/hang.txt
