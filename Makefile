@@ -52,9 +52,12 @@ ci:
 
 # Full sign-off of the three revisions from a clean checkout: the base to
 # GDS, then the two timing ECOs on it, one after the other, since both read
-# the base's stage stamps; then the three configurations' whole sign-off runs
-# side by side, which build nothing; then the project's own checks of what
-# the tool does not measure, one revision after another. SIGNOFF_FLAGS takes
+# the base's stage stamps; then the three configurations' whole sign-off runs,
+# which build nothing, two side by side with five jobs each, the third when
+# one of them ends; then the project's own checks of what the tool does not
+# measure, one revision after another. Three runs side by side at five jobs
+# each ran this 47 GB machine out of memory: each run holds about 6.5 GB
+# itself, and each of its timing jobs about 2.6 GB. SIGNOFF_FLAGS takes
 # --release or --record.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
@@ -62,6 +65,7 @@ SIGNOFF_ECO_OUT := $(BUILD)/signoff/$(TOP)_eco
 SIGNOFF_1GHZ_CONFIG := signoff/$(TOP)_1ghz.toml
 SIGNOFF_1GHZ_OUT := $(BUILD)/signoff/$(TOP)_1ghz
 SIGNOFF_FLAGS ?=
+SIGNOFF_SIDE_RUNS ?= 2
 SIGNOFF_SIDE_JOBS ?= 5
 SUBMAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
@@ -78,7 +82,7 @@ signoff-run-1ghz:
 
 signoff: finish eco eco-1ghz
 	@status=0; \
-	$(SUBMAKE) --no-print-directory -j 3 -k -O signoff-run-base signoff-run-eco signoff-run-1ghz \
+	$(SUBMAKE) --no-print-directory -j $(SIGNOFF_SIDE_RUNS) -k -O signoff-run-1ghz signoff-run-base signoff-run-eco \
 	  SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || status=1; \
 	$(SUBMAKE) --no-print-directory -k limits-check scan-sim xprop floorplan-check equivalence-final || status=1; \
 	$(SUBMAKE) --no-print-directory -k eco-check equivalence-eco scan-sim-eco || status=1; \
