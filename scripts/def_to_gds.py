@@ -48,4 +48,8 @@ print(f"Cells {result.cells()} in {gds_file}")
 print(f"Empty cells left as black boxes: {' '.join(sorted(blank)) or 'none'}")
 if errors:
     sys.exit(1)
-result.write(gds_file)
+# The GDS carries no write dates, so that a rebuild from the same inputs
+# gives the same file byte for byte.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(gds_file, options)
