@@ -10,10 +10,9 @@ changed no cell, and the two revisions share one layout: they differ only in
 the period that their views and constraints carry. The 1 GHz revision
 (1000 ps) comes from the same ECO on the same base (run 08). It resized or
 swapped 880 cells, added 2 buffers and moved 25 cells, so its netlist,
-parasitics and timing views are its own. It meets every timing, clock and
-IR-drop target in sign-off, but is not signed off: the locked testbench
-fails one run at 1.0 ns on its own watchdog (run 08). This page gives what
-the chip integrator needs beyond *Bosham-BAS interface*.
+parasitics and timing views are its own, and it is signed off (run 09).
+This page gives what the chip integrator needs beyond *Bosham-BAS
+interface*.
 
 Hand-off views
 --------------

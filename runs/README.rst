@@ -106,3 +106,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - 16,792
+   * - ``09_release_1_1.rst`` (testbench watchdog corrected; release run of the three revisions)
+     - whole sign-off of the three, SIGNOFF PASS with ``--release``
+     - +139.7 / +96.7 at 820 / 850 MHz, +13.6 at 1 GHz (sign-off)
+     - 0
+     - +11.5, +11.5, +9.7 (sign-off)
+     - 0
+     - 0
+     - 16,792

@@ -1,0 +1,135 @@
+Bosham-BAS status and open items
+================================
+
+This page holds what the README leaves out: where each revision comes
+from, how the timing ECOs were made, the open items in full, and how run
+time and memory are measured. The run records in ``runs/`` hold the
+figures behind every sentence here.
+
+The three revisions
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core period
+     - How it is made
+     - Netlist SHA-256
+     - Sign-off configuration
+   * - Base, 820 MHz
+     - 1219.5 ps
+     - ``make finish``: the RTL frozen at ``0c4022d`` through the flow of
+       ``3da93ec`` to GDS (run 06)
+     - ``9642c912cf6aedf3b0e44a604ea4b0e027a0ef3c614d767976b2fdc9fc840f12``
+     - ``signoff/bosham_bas.toml``
+   * - ECO, 850 MHz
+     - 1176.5 ps
+     - ``make eco``: the timing ECO on the base (run 07); it changed no cell
+     - the base's, byte for byte
+     - ``signoff/bosham_bas_eco.toml``
+   * - ECO, 1 GHz
+     - 1000 ps
+     - ``make eco-1ghz``: the timing ECO on the base (run 08); 907 changed
+       instances
+     - ``f52c28e15f75446b15590d8b86141db5069f2d4dac86c39ecdb81cc3b4c665dd``
+     - ``signoff/bosham_bas_1ghz.toml``
+
+The ECO stage of commit ``4623305`` built both ECO databases. A clean
+checkout of ``c809bf8`` rebuilds the three netlists and DEFs byte for byte,
+and since that commit the GDS too, which is now written without dates
+(run 09). The ``[frozen]`` start of
+both ECO configurations is the base's routed database before fill: the
+ECO fills the rows again, and sign-off refuses a start that equals the
+final layout.
+
+The timing ECOs
+---------------
+
+The timing ECO (``flow/eco.tcl``) times the frozen base on its extracted
+wires at the new period, setup at SS and hold at FF, and repairs only what
+fails, round by round, with at most 3% of the standard cells changed. The
+round tables, with the flow's own figures, are in the run records.
+
+- 850 MHz (run 07): the base already meets 1176.5 ps (+89.5 ps in the
+  flow), so the one round changed no cell, and the two revisions share one
+  layout. They differ only in the period that their views and constraints
+  carry.
+- 1 GHz (run 08): 287 endpoints failed in round 0 (setup -87.0 ps, TNS
+  -9,705.7 ps). Before the repair, the stage sorts them by unit
+  (``flow/path_census.tcl``): the lanes' FCS XOR trees (155), the
+  counters' 32-bit ripple carry chains (107) and the SRAM read into each
+  bank's read-modify-write (21) make up nearly all of them. One setup round
+  closed them with Vt swaps and resizing (counters 570 changes, lanes 289)
+  and cost hold 2.5 ps, which left hold met, so the hold round never ran.
+  Sign-off reads the layout 6.5 ps better on setup than the flow
+  (+13.6 ps against +7.1 ps); the round's 10 ps setup margin was set for
+  that difference.
+
+Open items
+----------
+
+- **SRAM views are estimates.** Timing through the SRAMs rests on their
+  typical-only views derated by 10%, and their power on the specified
+  figures. At 1 GHz the worst setup path is the SRAM read of bank 1, with
+  13.6 ps to spare, and the block's IR drop (2.26% / 2.17%, power 63.0 mW
+  of which the SRAMs 45.7 mW) leaves the chip's grid 0.24% of the supply
+  on VDD and 0.33% on VSS (*Bosham-BAS integration notes*).
+- **One mutant survives**: a part-select bounds compare in a lane's TID
+  compare that is true for every input. The tool's proof timed out on it,
+  so it counts as a survivor; the bars pass in all three configurations
+  (run 09).
+- **Hold buffers.** Hold repair still adds 2,440 buffers. Shift hops take
+  422 of them since the chains follow the clock tree (run 06). Most of the
+  rest serve the lane and user-list inputs, whose capture registers sit
+  behind their unit's clock gate, about 24 ps after the mean arrival that
+  the port budgets count from, and the SRAM inputs, whose views ask 50 ps
+  of hold.
+- **Margins at the limit.** The ten-lane latency run reaches exactly 64
+  cycles (``tests/run_lanes10.sh``), and the assembler sustains exactly the
+  read rate that 12-byte entries need.
+- **Scan enable.** ``scan_en`` has no arc in the Liberty views, because
+  both mode constraints hold it constant; *Bosham-BAS integration notes*
+  says what the chip must hold it to.
+- **DRC and LVS coverage.** DRC ran on the windows that the tool chooses
+  for a die of this size, and the SRAMs are black boxes in DRC and LVS.
+- **Uncovered lines.** ``rtl/bas_lane_rx.sv`` marks an MPDU as cut when a
+  beat inside it has bytes missing; the bench never sends such a beat,
+  since the interface allows a short beat only with ``tlast`` (run 05).
+
+Closed in release 1.1: the 1 GHz revision's bench, coverage, mutant and
+gate-level items, which the testbench locked at release 1.0 failed at
+1.0 ns on its watchdog (run 08), now run on the corrected testbench and
+pass (run 09).
+
+Run time and memory
+-------------------
+
+Run time and memory are measured with GNU time around ``make``, on this
+project's 15-core, 47 GB machine; they vary from machine to machine and
+with the other load on it. The maximum resident set is that of the largest
+single process. Figures:
+
+- ``make signoff SIGNOFF_FLAGS=--release`` of the three revisions from a
+  clean checkout of ``c809bf8`` (run 09): 1 h 30 min 31 s, largest process
+  10.1 GB, used memory at most 32.8 GB in 10-second samples. The rebuild
+  of the three layouts took about 5 minutes, and the three sign-off runs,
+  two side by side, most of the rest. CI ran beside it for 9 minutes.
+- The same run at ``71e4cea``, three sign-off runs side by side (run 08):
+  56 min 16 s, largest process 9.3 GB. Three side by side later ran the
+  machine out of memory (run 09), so ``make signoff`` now runs two.
+- Release 1.0, two revisions, from a clean checkout of ``d874041``:
+  35 min 46 s, largest process 11.7 GB.
+- ``.ci/run`` on a clean clone of ``c809bf8``: 9 min 19 s (run 09).
+
+The README picture
+------------------
+
+``make image-readme`` draws ``doc/images/routed_block.png`` from the
+signed-off routed DEF of run 06: standard cells coloured by unit, the ten
+SRAMs outlined, and the port pins as ticks on the die edge, drawn far
+larger than they are. Wires are not drawn. The lanes form the west band
+next to their pins, the map copies and the four banks' SRAMs stand in rows
+along the north and south edges with the bank logic in the channels
+between them, the counters and crossbar fill the middle, and the assembler
+lies in the east next to the user-list and block-ack pins.
