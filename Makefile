@@ -16,6 +16,8 @@ all: place
 -include flow/images.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include flow/landing.mk
+-include flow/ir_analysis.mk
 -include model/murphi/model.mk
 -include tests/checks.mk
 
@@ -26,7 +28,7 @@ clean:
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS := unit bench-check bench-bad place equivalence early floorplan-check floorplan-check-bad scan-sim scan-sim-bad xprop xprop-bad limits-check-bad
+CI_STEPS := unit bench-check bench-bad place equivalence early floorplan-check floorplan-check-bad scan-sim scan-sim-bad xprop xprop-bad limits-check-bad power-tables-bad ir-layers-bad
 
 unit:
 	@set -e; scripts=$$(ls tests/unit/run_*.sh 2>/dev/null); \

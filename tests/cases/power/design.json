@@ -1,0 +1,1 @@
+{"clocks": [{"port": "core_clk", "period_ns": 1.0}]}
