@@ -3,7 +3,9 @@ Bosham-BAS design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and who worked concrete cases through it. A second reading of the plan
-added four more cases (S1 to S4), and the message model one more (M1). Each row gives the failing case, its
+added four more cases (S1 to S4), and the message model one more (M1). A
+reading of the integration notes' IR figures after release 1.1 added P1 and
+P2. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``tb/bosham_bas_tb.sv``);
 Murphi models are described in *Bosham-BAS protocol models*.
@@ -149,3 +151,30 @@ Murphi models are described in *Bosham-BAS protocol models*.
      - serious
      - A held-off PPDU may start once the PPDU after it has started.
      - Message model (deadlock); bench ``commands``.
+   * - P1
+     - The integration notes said that the block's IR figures hold with the
+       SRAMs at their specified 17.4 mW. Sign-off adds that figure to each
+       SRAM's placeholder view, which charges 2.69 pJ a cycle and leaks
+       0.13 mW at any size: the SRAMs count 40.9 mW at 820 MHz and 45.7 mW
+       at 1 GHz, and the 64x28 SRAM at the worst point 3.4 mW against 0.6.
+     - minor
+     - None in the layout. The specification, integration notes, status and
+       README state the basis, and the SRAM power is tabulated by instance
+       and type for each revision.
+     - Run 10 (``make sram-power``, whose sum must equal the report's macro
+       power; ``make power-tables-bad``).
+   * - P2
+     - Sign-off feeds each rail over the whole length of its 1.6 um M9 pins.
+       The chip lands on them only at points, so the drop along the pins
+       between landings was counted nowhere. Landed every 43.2 um, the
+       1 GHz revision drops 2.54% on VDD, over the 2.5% before the chip's
+       own grid.
+     - serious
+     - The integration notes require a landing every 43.2 um on each pin
+       (Pad-layer straps over the M8 straps of the same net) and give each
+       revision's drop there, at twice the pitch, and what is left for the
+       chip. The 1 GHz overrun stays open, since the grid is frozen. A later
+       stepping's grid would have to pick the SRAM pins up at more points
+       and strengthen M5 to M7 between the SRAM rows and the landings.
+     - Run 10 (``make ir-landing`` with ``signoff/landing/``,
+       ``make ir-layers``, ``make ir-map``; ``make ir-layers-bad``).

@@ -11,6 +11,8 @@ the period that their views and constraints carry. The 1 GHz revision
 (1000 ps) comes from the same ECO on the same base (run 08). It resized or
 swapped 880 cells, added 2 buffers and moved 25 cells, so its netlist,
 parasitics and timing views are its own, and it is signed off (run 09).
+Once the chip's landing on the supply pins is counted, though, its static
+IR drop on VDD is 0.04% over the statement of work's 2.5% (section Power).
 This page gives what the chip integrator needs beyond *Bosham-BAS
 interface*.
 
@@ -267,49 +269,234 @@ period on each side.
 Power
 -----
 
-Supply pins are on M9. The chip's grid adds its own static drop to the
-block's, at the block's pins, and the statement of work allows 2.5% of the
-supply on each rail for the sum, so the chip's grid has what the block
-leaves:
+The block has one supply pair, VDD at 0.7 V and VSS. Its supply pins are
+its M9 straps, 1.6 um wide and as tall as the die (y = 2.151 to 198.729 um):
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (run 06)
-     - Left for the chip's grid
+     - M9 pins, centre x (um)
+     - M8 straps below, centre y (um)
    * - VDD
-     - 1.95% (13.7 mV)
-     - 0.55%
+     - 7 pins, 9.36 + 21.6k (k = 0 to 6)
+     - 9.36 + 21.6k (k = 0 to 8)
    * - VSS
-     - 1.87% (13.1 mV)
-     - 0.63%
+     - 8 pins, 6.16 + 21.6k (k = 0 to 7)
+     - 6.16 + 21.6k (k = 0 to 8)
 
-The block's figures hold with the SRAMs at their specified power (3.0 mW per
-64x256, 0.6 mW per 64x28 and 1.5 mW per 256x64), and the worst point is at
-the 64x28 SRAM of bank 1. At 850 MHz the same layout draws more current,
-and its drop is 2.00% on VDD and 1.92% on VSS (run 07), which leaves the
-chip's grid 0.50% and 0.58%. The 1 GHz revision draws 63.0 mW on the
-workload run (45.7 mW of it the SRAMs), and its drop is 2.26% on VDD and
-2.17% on VSS, again worst at the 64x28 SRAM of bank 1 (run 08). That leaves
-the chip's grid only 0.24% and 0.33%:
+The statement of work allows 2.5% of the supply per rail for the static IR
+drop, and the chip's grid and package add their own drop to the block's, so
+the 2.5% is shared. The block's part is its drop from the points where the
+chip lands on its pins.
+
+Where the chip lands
+~~~~~~~~~~~~~~~~~~~~
+
+The chip must land on every M9 pin of a rail at the rows below, with a
+strap of that rail on the Pad layer across the pins and a V9 array over the
+pin where it crosses the M8 strap of the same net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Landing rows, y (um)
+     - Pitch along the pin
+     - Landings
+   * - VDD
+     - 9.36, 52.56, 95.76, 138.96, 182.16
+     - 43.2 um
+     - 35 (5 on each of 7 pins)
+   * - VSS
+     - 27.76, 70.96, 114.16, 157.36
+     - 43.2 um
+     - 32 (4 on each of 8 pins)
+
+The Pad layer is the only layer above M9, and it runs across the pins, so
+one strap lands on every pin of its net along a row. A landing over an M8
+strap of the same net feeds the block's V8 array there directly. The VDD
+and VSS M8 straps run in pairs 3.2 um apart, so a strap of each rail over
+every pair would leave two Pad straps at most 1.2 um wide with 2 um between
+them, narrower than the pins. The straps therefore alternate, one rail's
+over each pair, and each rail lands every 43.2 um. At that pitch the Pad
+layer's 20% minimum density asks for straps of 4.32 um or more, and the
+measurements below take landings over 4.8 um of each pin. A landing only as
+wide as the pin (1.6 x 1.6 um) gave the same voltages to the microvolt,
+because the pin reaches the grid below only through the V8 array at the
+crossing (run 10).
+
+Drop at the landing
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off figure feeds each rail over the whole length of its pins.
+Landed at the rows above, the same layouts drop more, and at twice the
+pitch (86.4 um, every fourth M8 strap) every revision exceeds the 2.5% on
+its own. The power is the sign-off runs' own. Every figure is in percent
+of 0.7 V (run 10):
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
-     - Power (workload run)
-     - Block's drop, VDD / VSS
-     - Left for the chip's grid, VDD / VSS
-   * - base, 820 MHz (run 06)
+     - Rail
+     - Power, workload run
+     - Drop, fed over the whole pins (sign-off)
+     - Drop, landed every 43.2 um
+     - Drop, landed every 86.4 um
+     - Left for the chip above the landings
+   * - Base, 820 MHz
+     - VDD
      - 55.3 mW
-     - 1.95% / 1.87%
-     - 0.55% / 0.63%
-   * - 850 MHz (run 07)
+     - 1.95%
+     - 2.20%
+     - 2.94%
+     - 0.30%
+   * - Base, 820 MHz
+     - VSS
+     - 55.3 mW
+     - 1.87%
+     - 2.10%
+     - 3.30%
+     - 0.40%
+   * - ECO, 850 MHz
+     - VDD
      - 56.6 mW
-     - 2.00% / 1.92%
-     - 0.50% / 0.58%
-   * - 1 GHz (run 08)
+     - 2.00%
+     - 2.26%
+     - 3.02%
+     - 0.24%
+   * - ECO, 850 MHz
+     - VSS
+     - 56.6 mW
+     - 1.92%
+     - 2.16%
+     - 3.38%
+     - 0.34%
+   * - ECO, 1 GHz
+     - VDD
      - 63.0 mW
-     - 2.26% / 2.17%
-     - 0.24% / 0.33%
+     - 2.26%
+     - 2.54%
+     - 3.39%
+     - none (0.04% over)
+   * - ECO, 1 GHz
+     - VSS
+     - 63.0 mW
+     - 2.17%
+     - 2.43%
+     - 3.76%
+     - 0.07%
+
+The last column is what the chip's grid and package may drop between the
+supply and the landing points. At 1 GHz the block alone takes 2.54% of VDD
+at the landing, so that revision is over the statement of work's 2.5%
+before the chip adds anything. This is open, and no layout is changed for
+it in this release.
+
+Every figure is worst at the same place: the M4 supply pins of the 64x28
+window SRAM of bank 1 (``u_bank[1].u_window.u_ram``, x = 133.6 um,
+y = 149 um). Standard cells see less. The worst standard-cell terminal at
+1 GHz, landed every 43.2 um, is at 1.08% on VDD and 1.23% on VSS.
+
+.. image:: images/ir_drop_1ghz_landing.png
+   :alt: VDD drop of the 1 GHz revision over the die, landed every 43.2 um
+
+The picture (``make ir-map``) shows the VDD drop of the 1 GHz revision
+landed every 43.2 um. The squares are the landings, the SRAMs take the
+colour of their supply pins, and the cross marks the worst point.
+
+Where the drop goes
+~~~~~~~~~~~~~~~~~~~
+
+``make ir-layers`` rebuilds the voltage of every node of the grid from the
+sign-off's segment currents, and agrees with the sign-off's own voltages
+within 1.5 uV at every cell terminal. Along the path from the worst point
+back to its landing, the 1 GHz drop splits as follows (run 10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the grid
+     - VDD, mV
+     - VSS, mV
+   * - SRAM M4 supply pins
+     - 5.56 (31%)
+     - 5.80 (34%)
+   * - M5 straps
+     - 3.32
+     - 4.20
+   * - M6 straps
+     - 1.52
+     - 1.76
+   * - M7 straps
+     - 4.95
+     - 3.26
+   * - M8 straps
+     - 1.91
+     - 0.84
+   * - Vias V5 to V8
+     - 0.54
+     - 1.15
+   * - M9 pins
+     - 0
+     - 0
+   * - Total
+     - 17.80 (2.54%)
+     - 17.01 (2.43%)
+
+The SRAM's supply pins are M4 stripes 0.096 um wide across the macro, and
+the M5 straps at a 5.4 um pitch pick each of them up at only two or three
+points, so a third of the drop lies along the pins themselves. The rest
+builds up in the M5 to M8 straps that carry the current of the bank's two
+SRAMs from the nearest landing (11 um away for VDD, 4 um for VSS). How it
+divides between M5, M6, M7 and M8 changes from one run to the next, since
+parallel straps stand at nearly the same voltage and the path takes one of
+them. Over ten rebuilt cases (both rails of the base and the 1 GHz
+revision fed over the whole pins, and of all three revisions landed every
+43.2 um) the SRAM pins take 28% to 38% of the drop and the M5 to M8 straps
+together 59% to 69%. Moving
+the feed from the whole pins to the landings adds 2.0 mV on VDD at 1 GHz
+(15.80 to 17.80 mV), which is the drop along the M9 pins and M8 straps
+between landings.
+
+SRAM power in these figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The statement of work estimates the SRAMs at 3.0 mW per 64x256, 0.6 mW per
+64x28 and 1.5 mW per 256x64, 17.4 mW for the ten. The sign-off adds that
+figure to each SRAM's own power from its view, and the SRAM views of the
+platform are placeholders. Each charges 1.345 pJ on each clock edge, rising
+and falling, and leaks 128.9 uW, whatever the macro's size, and the SRAM
+clocks run every cycle. So every SRAM counts 2.3 to 2.8 mW above its
+specified figure (run 10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - SRAMs counted
+     - From the views
+     - Specified
+     - Block's power
+   * - Base, 820 MHz
+     - 40.9 mW (2.34 mW a macro from its view)
+     - 23.5 mW
+     - 17.4 mW
+     - 55.3 mW
+   * - ECO, 850 MHz
+     - 41.7 mW (2.43 mW a macro)
+     - 24.3 mW
+     - 17.4 mW
+     - 56.6 mW
+   * - ECO, 1 GHz
+     - 45.7 mW (2.83 mW a macro)
+     - 28.3 mW
+     - 17.4 mW
+     - 63.0 mW
+
+The 64x28 SRAM at the worst point counts 3.4 mW at 1 GHz against its
+specified 0.6 mW. Every drop on this page therefore rests on SRAM currents
+above the specified estimates, and is an upper bound on the SRAM side until
+the SRAMs have real views. The hand-off's Liberty views carry the same SRAM
+views.

@@ -351,10 +351,28 @@ tree, because there is no room to delay them for useful skew. Registers at
 ports stay within 30 ps of the mean arrival.
 
 Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps
-that also pick up the SRAMs' M4 supply pins, and M8 and M9 straps for the
-block's supply pins. The static IR drop must stay under 2.5% per rail, with
-the SRAMs at 3.0 mW per 64x256, 0.6 mW per 64x28 and 1.5 mW per 256x64. The
-block is one level, so it takes the whole 2.5%.
+that also pick up the SRAMs' M4 supply pins, and M8 and M9 straps. The M9
+straps are the block's supply pins, seven for VDD and eight for VSS, 1.6 um
+wide and as tall as the die. The static IR drop may be at most 2.5% of the
+supply per rail, with the SRAMs estimated at 3.0 mW per 64x256, 0.6 mW per
+64x28 and 1.5 mW per 256x64. The block is not the only level, though. The
+chip's grid and package add their own drop above the points where the chip
+lands on the M9 pins, so the 2.5% is shared between the block and the chip,
+and the block's part is its drop from those landing points.
+
+The chip lands on each rail every 43.2 um along every M9 pin, where one of
+its straps on the Pad layer crosses the pin over an M8 strap of the same
+net. The straps alternate between VDD and VSS, one over each pair of M8
+straps, because a VDD and a VSS strap over one pair would stand only 3.2 um
+apart. *Bosham-BAS integration notes* (section Power) gives the landing
+rows, the block's drop at them and what is left for the chip.
+
+The sign-off adds each SRAM's specified figure to what its view already
+charges, and the SRAM views of the platform are placeholders that charge
+2.69 pJ a cycle on the clock and leak 0.13 mW, whatever the macro's size.
+The block's IR figures therefore count 23.5 to 28.3 mW of SRAM power above
+the specified 17.4 mW (2.3 to 2.8 mW per macro, from 820 MHz to 1 GHz). They
+are upper bounds on the SRAM side until the SRAMs have real views.
 
 LVT is the base library for flops and clock buffers. SLVT is kept for repair
 and capped at 32% of cells, and the base aims near 20% to leave room for the

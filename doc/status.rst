@@ -70,11 +70,24 @@ Open items
 ----------
 
 - **SRAM views are estimates.** Timing through the SRAMs rests on their
-  typical-only views derated by 10%, and their power on the specified
-  figures. At 1 GHz the worst setup path is the SRAM read of bank 1, with
-  13.6 ps to spare, and the block's IR drop (2.26% / 2.17%, power 63.0 mW
-  of which the SRAMs 45.7 mW) leaves the chip's grid 0.24% of the supply
-  on VDD and 0.33% on VSS (*Bosham-BAS integration notes*).
+  typical-only views derated by 10%. At 1 GHz the worst setup path is the
+  SRAM read of bank 1, with 13.6 ps to spare. For power, sign-off adds the
+  specified figures (17.4 mW for the ten) to what the placeholder views
+  charge, 2.34 mW a macro at 820 MHz and 2.83 mW at 1 GHz whatever its
+  size, so the SRAMs count 40.9, 41.7 and 45.7 mW in the three revisions
+  and every IR figure is an upper bound on the SRAM side (run 10).
+- **IR drop at the chip's landing.** Sign-off feeds the supply over the
+  whole length of the M9 pins. The chip must land on them every 43.2 um
+  (*Bosham-BAS integration notes*, section Power), and there the drop is
+  2.20% / 2.10% in the base, 2.26% / 2.16% at 850 MHz and 2.54% / 2.43% at
+  1 GHz (VDD / VSS, run 10). The 1 GHz revision is 0.04% over the 2.5% on
+  VDD before the chip's own grid, and leaves the chip 0.07% on VSS. The
+  worst point is on the M4 supply pins of bank 1's 64x28 window SRAM:
+  about a third of the drop lies along those pins, and the rest in the M5
+  to M8 straps from the landings. The grid is frozen, so no layout changes
+  for it. A later stepping would pick the SRAM pins up at more points and
+  strengthen M5 to M7 over the SRAM rows, which we have not tried. At twice
+  the landing pitch every revision is over (2.94% to 3.76%).
 - **One mutant survives**: a part-select bounds compare in a lane's TID
   compare that is true for every input. The tool's proof timed out on it,
   so it counts as a survivor; the bars pass in all three configurations
@@ -101,6 +114,10 @@ Closed in release 1.1: the 1 GHz revision's bench, coverage, mutant and
 gate-level items, which the testbench locked at release 1.0 failed at
 1.0 ns on its watchdog (run 08), now run on the corrected testbench and
 pass (run 09).
+
+Release 1.2 changes documents and the IR analysis only. It corrects the
+basis of the IR figures (the SRAM power and the feed), gives the landing
+that the chip must provide, and lists the 1 GHz overrun above (run 10).
 
 Run time and memory
 -------------------

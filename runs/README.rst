@@ -114,3 +114,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - 16,792
+   * - ``10_ir_basis_and_landing.rst`` (SRAM power behind the IR figures; drop with the chip's landing every 43.2 and 86.4 um on the M9 pins)
+     - ``signoff run --only ir`` on the release 1.1 layouts, six landing configurations; no layout changed
+     - unchanged (run 09)
+     - 0
+     - unchanged (run 09)
+     - 0
+     - 0
+     - 16,792

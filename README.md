@@ -33,7 +33,8 @@ databases.
 | Insertion delay of `core_clk`, SS | <= 350 ps | 251.1 ps latest (09), 207.6 ps mean (06) | 251.1 ps latest (09), same tree | 250.9 ps latest (09), 207.5 ps mean (08) |
 | Port-register skew | <= 30 ps | 12.9 ps (09) | 12.9 ps (09) | 12.9 ps (09) |
 | SLVT share of standard cells | <= 32% | 0.29% (09) | 0.29% (09) | 1.61% (09) |
-| Static IR drop, VDD / VSS | <= 2.5% per rail | 1.95% / 1.87% (09) | 2.00% / 1.92% (09) | 2.26% / 2.17% (09) |
+| Static IR drop, VDD / VSS, fed over the whole M9 pins (sign-off) | <= 2.5% per rail | 1.95% / 1.87% (09) | 2.00% / 1.92% (09) | 2.26% / 2.17% (09) |
+| Static IR drop, VDD / VSS, landed every 43.2 um on the M9 pins | <= 2.5% per rail, block and chip together | 2.20% / 2.10% (10) | 2.26% / 2.16% (10) | **2.54%** / 2.43% (10) |
 | Outline | 1.25 tall to wide, 52% | 1.249, core 157.356 x 196.56 um, 52.4% at the floorplan (06) | same layout | same outline |
 | Die area | <= 32,500 um2 | 32,477 um2 (06) | same | same |
 | Synthesized cells | about 51,000, at most 102,000 | 50,779 at `LANES` = 8 (06) | same netlist | same synthesis |
@@ -43,12 +44,15 @@ databases.
 | Block-ack latency, no contention | <= 64 cycles | 51 at most at 8 lanes (09); 64 at 10 lanes (`tests/run_lanes10.sh`) | 51 (09) | 51 (09) |
 | Lines / branches covered | >= 90% | 99.80% / 99.75% (09) | same (09) | same at 1.0 ns (09) |
 | Mutants caught, all / control | >= 85% / 70% | 29 of 30 / 20 of 20 (09) | same (09) | same at 1.0 ns (09) |
-| Power on the workload run | | 55.3 mW (09), 40.9 mW of it the SRAMs (06) | 56.6 mW (09), 41.7 mW SRAMs (07) | 63.0 mW (09), 45.7 mW SRAMs (08) |
+| Power on the workload run | | 55.3 mW (09), 40.9 mW of it the SRAMs (10) | 56.6 mW (09), 41.7 mW SRAMs (10) | 63.0 mW (09), 45.7 mW SRAMs (10) |
 | ECO changed instances | <= 3% of 56,482 | | 0 (09) | 907, 1.61% (09) |
 | Sign-off | SIGNOFF PASS | PASS (09) | PASS (09) | PASS (09) |
 
-SRAM timing and power are estimates (typical-only views derated by 10%,
-specified power). The layouts are those that the committed flow builds:
+SRAM timing rests on typical-only views derated by 10%. Both IR rows count
+each SRAM at its specified power plus what its placeholder view charges
+(2.3 to 2.8 mW a macro), so they are upper bounds on the SRAM side; the
+second feeds the rails only where the chip must land (*Bosham-BAS
+integration notes*, section Power). The layouts are those that the committed flow builds:
 the base from the RTL frozen at `0c4022d` through the flow of `3da93ec`,
 and both ECO revisions by the ECO stage of `4623305`; `c809bf8` rebuilds
 their netlists and DEFs byte for byte, and writes the GDS without dates. *Bosham-BAS status and open items* (`doc/status.rst`)
@@ -66,8 +70,14 @@ commit; `runs/signoff.csv` records them.
 
 Open (in full in `doc/status.rst`):
 
-- SRAM timing and power are estimates; at 1 GHz setup has 13.6 ps over
-  them, and the IR drop leaves the chip's grid 0.24% (VDD) and 0.33% (VSS).
+- At the chip's landing on the M9 pins (every 43.2 um), the 1 GHz revision
+  drops 2.54% on VDD, over the 2.5% before the chip's own grid, and leaves
+  the chip 0.07% on VSS; the base leaves 0.30% / 0.40% and the 850 MHz
+  revision 0.24% / 0.34%. Sign-off's own figure feeds the whole pins and
+  counts none of this (run 10).
+- SRAM timing and power are estimates: at 1 GHz setup has 13.6 ps over the
+  views, and the SRAMs count 40.9 to 45.7 mW in the IR figures against the
+  specified 17.4 mW, because the placeholder views charge every clock edge.
 - One mutant survives (a part-select bounds compare whose proof timed out).
 - Hold repair adds 2,440 buffers.
 - The ten-lane latency is exactly 64 cycles.
