@@ -322,7 +322,7 @@ them, narrower than the pins. The straps therefore alternate, one rail's
 over each pair, and each rail lands every 43.2 um. At that pitch the Pad
 layer's 20% minimum density asks for straps of 4.32 um or more, and the
 measurements below take landings over 4.8 um of each pin. A landing only as
-wide as the pin (1.6 x 1.6 um) gave the same voltages to the microvolt,
+wide as the pin (1.6 x 1.6 um) gave the same voltages within 1 uV,
 because the pin reaches the grid below only through the V8 array at the
 crossing (run 10).
 

@@ -44,7 +44,7 @@ Targets
    * - Layers
      - M1 to M7 for signals, M8 and M9 for power
    * - Static IR drop
-     - at most 2.5% per rail
+     - at most 2.5% per rail, block and chip grid together
    * - Timing ECO
      - at most 3% of standard cells touched, no macro or clock-tree cell moved
    * - Throughput

@@ -63,10 +63,11 @@ The IR lines of each run (``ir/VDD.log`` and ``ir/VSS.log``), in short:
 
 The same six runs with each landing only as wide as the pin (1.6 x 1.6 um;
 ``make landing-configs LANDING_LENGTH=1.6``) gave the same figures
-(``tables/ir_landing_pin_width.rst``), and for the 1 GHz revision at
-43.2 um byte for byte the same voltage file. The solver joins the pin to
-the grid below only at its V8 arrays, so a landing longer than the crossing
-feeds the same node.
+(``tables/ir_landing_pin_width.rst``). Eight of their twelve voltage files
+are byte for byte those of the 4.8 um runs, and the other four differ at no
+more than six terminals by 1 uV, the files' last digit. The solver joins
+the pin to the grid below only at its V8 arrays, so a landing longer than
+the crossing feeds the same node.
 
 Where the drop goes
 -------------------
