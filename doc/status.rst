@@ -38,7 +38,7 @@ The three revisions
 The ECO stage of commit ``4623305`` built both ECO databases. A clean
 checkout of ``c809bf8`` rebuilds the three netlists and DEFs byte for byte,
 and since that commit the GDS too, which is now written without dates
-(run 09). The ``[frozen]`` start of
+(run 09). A clean checkout of ``c0872f7`` gives the same files (run 11). The ``[frozen]`` start of
 both ECO configurations is the base's routed database before fill: the
 ECO fills the rows again, and sign-off refuses a start that equals the
 final layout.
@@ -115,9 +115,11 @@ gate-level items, which the testbench locked at release 1.0 failed at
 1.0 ns on its watchdog (run 08), now run on the corrected testbench and
 pass (run 09).
 
-Release 1.2 changes documents and the IR analysis only. It corrects the
-basis of the IR figures (the SRAM power and the feed), gives the landing
-that the chip must provide, and lists the 1 GHz overrun above (run 10).
+Release 1.2 (``c0872f7``) changes documents and the IR analysis only. It
+corrects the basis of the IR figures (the SRAM power and the feed), gives
+the landing that the chip must provide, and lists the 1 GHz overrun above
+(run 10). Its layouts and its 39 hand-off files are release 1.1's byte for
+byte, and its release run passed for all three revisions (run 11).
 
 Run time and memory
 -------------------
@@ -127,6 +129,10 @@ project's 15-core, 47 GB machine; they vary from machine to machine and
 with the other load on it. The maximum resident set is that of the largest
 single process. Figures:
 
+- ``make signoff SIGNOFF_FLAGS=--release`` of the three revisions from a
+  clean checkout of ``c0872f7`` (run 11): 1 h 54 min 50 s, largest process
+  10.1 GB, used memory at most 34.2 GB. Two rebuilds of the layouts and
+  hand-off views in other clones ran beside it for 32 of those minutes.
 - ``make signoff SIGNOFF_FLAGS=--release`` of the three revisions from a
   clean checkout of ``c809bf8`` (run 09): 1 h 30 min 31 s, largest process
   10.1 GB, used memory at most 32.8 GB in 10-second samples. The rebuild

@@ -122,3 +122,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - 16,792
+   * - ``11_release_1_2.rst`` (release run of release 1.2; hand-off views against release 1.1)
+     - whole sign-off of the three, SIGNOFF PASS with ``--release``; layouts and hand-off views byte for byte release 1.1's
+     - unchanged (run 09)
+     - 0
+     - unchanged (run 09)
+     - 0
+     - 0
+     - 16,792

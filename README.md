@@ -61,12 +61,12 @@ in full.
 
 ## Status
 
-The three revisions are signed off. From a clean checkout of `c809bf8`,
-`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the base
-(29 checks), the 850 MHz revision (30) and the 1 GHz revision (30), lock
-and record included, and every project check passed (run 09). The
-figures in the table come from the committed flow and testbench at that
-commit; `runs/signoff.csv` records them.
+The three revisions are signed off. From a clean checkout of `c0872f7`
+(release 1.2), `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
+for the base (29 checks), the 850 MHz revision (30) and the 1 GHz revision
+(30), lock and record included, and every project check passed (run 11).
+Every figure of the three reports came out as in run 09, on layouts byte
+for byte those of release 1.1; `runs/signoff.csv` records them.
 
 Open (in full in `doc/status.rst`):
 
@@ -96,8 +96,17 @@ Releases are marked by commit; the repository carries no tags.
   two, on the testbench whose watchdog counts from the first PPDU in
   flight; GDS now repeats byte for byte. All three SIGNOFF PASS with
   `--release` from a clean checkout of that commit: 1 h 30 min 31 s,
-  largest process 10.1 GB (GNU time; run 09). Later commits change
-  documents only. Open: the items under Status.
+  largest process 10.1 GB (GNU time; run 09).
+- **1.2, commit `c0872f7`**: a documents release. Its layouts and its 39
+  hand-off files are release 1.1's byte for byte (run 11). It states the
+  basis of the IR figures (the SRAMs' power as the sign-off counts it, and
+  the feed), gives the landing that the chip must provide on the M9 pins
+  with the drop there (run 10), and adds the analysis behind it (`make
+  ir-landing`, `sram-power`, `ir-layers`). It changes the `Makefile`, so the
+  release run was repeated: all three SIGNOFF PASS with `--release` from a
+  clean checkout of that commit, 1 h 54 min 50 s beside other runs, largest
+  process 10.1 GB (run 11). Later commits change documents only. Open: the
+  items under Status.
 
 ## Building and testing
 
@@ -111,7 +120,8 @@ lanes are never ready must trip the bench's watchdog), synthesis and the
 layout flow through placement, equivalence of the placed netlist with the
 RTL, the early sign-off on the placed DEF, and the project's own checks
 (floorplan, scan shift, four-state reset run, limits), each with its bad
-case, and ends with a pass and fail count. `.ci/run` calls it from a clean
+case, the bad cases of the IR analysis scripts (`make power-tables-bad`,
+`make ir-layers-bad`), and ends with a pass and fail count. `.ci/run` calls it from a clean
 checkout: 13 of 13 steps passed on a clean clone of `bd59cba` in 9 min 46 s.
 
 `make signoff` rebuilds the three revisions from a clean checkout (the base
@@ -123,7 +133,9 @@ Other targets: `make synth`, `place`, `cts`, `route`, `hold`, `finish`,
 `eco`, `eco-1ghz`, `eco-check(-1ghz)`, `equivalence-eco(-1ghz)`,
 `scan-sim-eco(-1ghz)`, `handoff` (views of the three revisions),
 `handoff-sdc-check`, `integration-figures`, `image-readme`, `model`
-(Murphi models, outside CI) and `limits-check`.
+(Murphi models, outside CI), `limits-check`, and for the IR analysis of
+run 10 `landing-configs`, `ir-landing`, `sram-power`, `ir-landing-table`,
+`ir-layers` and `ir-map` (after `make signoff`).
 
 The installed `signoff` command is the project's sign-off. The synthesis,
 layout, simulation and equivalence tools, their versions and the step each
