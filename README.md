@@ -122,7 +122,7 @@ RTL, the early sign-off on the placed DEF, and the project's own checks
 (floorplan, scan shift, four-state reset run, limits), each with its bad
 case, the bad cases of the IR analysis scripts (`make power-tables-bad`,
 `make ir-layers-bad`), and ends with a pass and fail count. `.ci/run` calls it from a clean
-checkout: 13 of 13 steps passed on a clean clone of `bd59cba` in 9 min 46 s.
+checkout: 15 of 15 steps passed on a clean clone of `047569c` in 10 min 38 s.
 
 `make signoff` rebuilds the three revisions from a clean checkout (the base
 to GDS, then both timing ECOs), runs the three configurations' whole
