@@ -58,8 +58,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # build folder with its inputs copied one level down. Only its exit code 0 is a pass.
 EQ_REF_LIBS := $(SYNTH_LVT_LIBS) $(SYNTH_SLVT_LIBS) $(SYNTH_MACRO_LIBS)
 EQ_LIBS := $(SYNTH_LVT_LIBS) $(SYNTH_SLVT_LIBS) $(call vt_libs,RVT) $(SYNTH_MACRO_LIBS)
-PLACED_NETLIST := $(BUILD_TOP)/place/$(TOP)_placed.v
-FINAL_NETLIST := $(BUILD_TOP)/final/$(TOP).v
+# The layout's folder: build/bosham_bas, or a derivative's (the Makefile's DERIVATIVE)
+EQCHECK_DIR ?= $(BUILD)/h_syn
+PLACED_NETLIST = $(or $(LAYOUT_DIR),$(BUILD_TOP))/place/$(TOP)_placed.v
+FINAL_NETLIST = $(or $(LAYOUT_DIR),$(BUILD_TOP))/final/$(TOP).v
 
 eqcheck: eqcheck-synth $(if $(wildcard flow/flow.mk),eqcheck-place)
 
@@ -97,18 +99,18 @@ empty :=
 space := $(empty) $(empty)
 
 eqcheck-synth: $(SYNTH_NETLIST)
-	$(call eqcheck_run,$(BUILD)/h_syn/eqcheck_synth,$(SYNTH_NETLIST),,)
+	$(call eqcheck_run,$(EQCHECK_DIR)/eqcheck_synth,$(SYNTH_NETLIST),,)
 
 # Scan is compared in functional mode: scan_en held low and the scan outputs taken off both sides.
 # The placed netlist comes with the placed database of flow/flow.mk.
 eqcheck-place: place $(SYNTH_NETLIST)
 	test -s $(PLACED_NETLIST)
-	$(call eqcheck_run,$(BUILD)/h_syn/eqcheck_place,$(PLACED_NETLIST),scan_out,scan_en: 0)
+	$(call eqcheck_run,$(EQCHECK_DIR)/eqcheck_place,$(PLACED_NETLIST),scan_out,scan_en: 0)
 
 # The routed netlist, left out of make eqcheck because it needs the whole layout flow
 eqcheck-final: finish $(SYNTH_NETLIST)
 	test -s $(FINAL_NETLIST)
-	$(call eqcheck_run,$(BUILD)/h_syn/eqcheck_final,$(FINAL_NETLIST),scan_out,scan_en: 0)
+	$(call eqcheck_run,$(EQCHECK_DIR)/eqcheck_final,$(FINAL_NETLIST),scan_out,scan_en: 0)
 
 # Tool-neutral names for the equivalence targets
 .PHONY: equivalence equivalence-final
