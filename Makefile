@@ -10,6 +10,27 @@ RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.jso
 
 all: place
 
+# Derivative D1 (doc/specification.rst, section Derivative D1): the same
+# netlist, outline, macros and pins as 1.x, with its own power grid, and the
+# placement, clock tree and routing redone on it at 850 MHz. Any layout
+# target with DERIVATIVE=d1 builds D1 in its own folder, from its own settings
+# overlay and grid script, and the name enters every stage's stamp; the 1.x
+# folders are neither read nor written by the layout stages. The D1 stages
+# read the 850 MHz functional constraints, so their reports named for
+# 820 MHz are at 850 MHz as well.
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),d1)
+LAYOUT_DIR := $(BUILD)/$(TOP)_d1
+LAYOUT_SDC := constraints/$(TOP)_func_eco.sdc
+FLOW_SCRIPTS := flow/d1
+PDN_SCRIPT := flow/d1/2_pdn.tcl
+FLOW_SETTINGS := flow/settings.tcl $(filter-out $(PDN_SCRIPT),$(sort $(wildcard flow/d1/*.tcl)))
+CHECK_DIR := $(BUILD)/h_chk_d1
+EQCHECK_DIR := $(BUILD)/h_syn_d1
+else ifneq ($(DERIVATIVE),)
+$(error DERIVATIVE=$(DERIVATIVE): the only derivative is d1)
+endif
+
 # Tool-specific rules
 -include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
@@ -18,6 +39,7 @@ all: place
 -include flow/handoff.mk
 -include flow/landing.mk
 -include flow/ir_analysis.mk
+-include flow/d1.mk
 -include model/murphi/model.mk
 -include tests/checks.mk
 
@@ -28,7 +50,7 @@ clean:
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS := unit bench-check bench-bad place equivalence early floorplan-check floorplan-check-bad scan-sim scan-sim-bad xprop xprop-bad limits-check-bad power-tables-bad ir-layers-bad
+CI_STEPS := unit bench-check bench-bad place equivalence early floorplan-check floorplan-check-bad scan-sim scan-sim-bad xprop xprop-bad limits-check-bad power-tables-bad ir-layers-bad clock-arrival-check-bad
 
 unit:
 	@set -e; scripts=$$(ls tests/unit/run_*.sh 2>/dev/null); \
@@ -52,15 +74,15 @@ ci:
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-# Full sign-off of the three revisions from a clean checkout: the base to
-# GDS, then the two timing ECOs on it, one after the other, since both read
-# the base's stage stamps; then the three configurations' whole sign-off runs,
-# which build nothing, two side by side with five jobs each, the third when
-# one of them ends; then the project's own checks of what the tool does not
-# measure, one revision after another. Three runs side by side at five jobs
-# each ran this 47 GB machine out of memory: each run holds about 6.5 GB
-# itself, and each of its timing jobs about 2.6 GB. SIGNOFF_FLAGS takes
-# --release or --record.
+# Full sign-off of the three revisions and derivative D1 from a clean
+# checkout: the base to GDS, then the two timing ECOs on it, one after the
+# other, since both read the base's stage stamps, and D1 to GDS; then the four
+# configurations' whole sign-off runs, which build nothing, two side by side
+# with five jobs each, the next when one of them ends; then the project's own
+# checks of what the tool does not measure, one revision after another.
+# Three runs side by side at five jobs each ran this 47 GB machine out of
+# memory: each run holds about 6.5 GB itself, and each of its timing jobs
+# about 2.6 GB. SIGNOFF_FLAGS takes --release or --record.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_ECO_OUT := $(BUILD)/signoff/$(TOP)_eco
@@ -82,12 +104,13 @@ signoff-run-eco:
 signoff-run-1ghz:
 	$(SIGNOFF) run $(SIGNOFF_1GHZ_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_1GHZ_OUT)
 
-signoff: finish eco eco-1ghz
+signoff: finish eco eco-1ghz finish-d1
 	@status=0; \
-	$(SUBMAKE) --no-print-directory -j $(SIGNOFF_SIDE_RUNS) -k -O signoff-run-1ghz signoff-run-base signoff-run-eco \
+	$(SUBMAKE) --no-print-directory -j $(SIGNOFF_SIDE_RUNS) -k -O signoff-run-1ghz signoff-run-d1 signoff-run-base signoff-run-eco \
 	  SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || status=1; \
 	$(SUBMAKE) --no-print-directory -k limits-check scan-sim xprop floorplan-check equivalence-final || status=1; \
 	$(SUBMAKE) --no-print-directory -k eco-check equivalence-eco scan-sim-eco || status=1; \
 	$(SUBMAKE) --no-print-directory -k eco-check-1ghz equivalence-eco-1ghz scan-sim-eco-1ghz || status=1; \
+	$(SUBMAKE) --no-print-directory -k d1-checks || status=1; \
 	echo "signoff: exit $$status"; \
 	exit $$status

@@ -23,7 +23,13 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram7_64x28 fakeram7_64x256,$(ASAP7)/lef/$(macro).lef)
 LAYOUT_CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-LAYOUT_ENV := FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) SDC=$(LAYOUT_SDC)
+# A derivative (the Makefile's DERIVATIVE) gives the stages its own folder of
+# settings and forwarding scripts, its grid script, and its settings among
+# every stage's inputs.
+FLOW_SCRIPTS ?= flow
+FLOW_SETTINGS ?= flow/settings.tcl
+PDN_SCRIPT ?= flow/2_pdn.tcl
+LAYOUT_ENV := FLOW_DIR=$(FLOW_SCRIPTS) FLOW_HOME=$(FLOW_HOME) SDC=$(LAYOUT_SDC)
 
 .PHONY: floorplan pdn place cts route hold finish gds layout-inputs floorplan-check floorplan-check-bad image congestion-image image-routed
 
@@ -39,17 +45,17 @@ gds: $(FINAL_GDS)
 # A stage reruns only when the content of one of its inputs changes. Each
 # stamp holds the hashes of the inputs and the command, and is rewritten only
 # when they differ, so that make sees a new date on it only then.
-FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/settings.tcl flow/1_floorplan.tcl flow/scan_swap.tcl
-PDN_INPUTS := $(FLOORPLAN_DB) flow/settings.tcl flow/2_pdn.tcl
-PLACE_INPUTS := $(PDN_DB) $(LAYOUT_SDC) flow/settings.tcl flow/3_place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(PLACE_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/4_cts.tcl flow/scan_order.tcl
-ROUTE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/5_route.tcl
-HOLD_INPUTS := $(ROUTE_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/5_hold.tcl
-FINAL_INPUTS := $(HOLD_DB) $(LAYOUT_SDC) flow/settings.tcl flow/reports.tcl flow/6_finish.tcl scripts/def_to_gds.py
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/1_floorplan.tcl flow/scan_swap.tcl
+PDN_INPUTS := $(FLOORPLAN_DB) $(FLOW_SETTINGS) $(PDN_SCRIPT)
+PLACE_INPUTS := $(PDN_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/3_place.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(PLACE_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/4_cts.tcl flow/scan_order.tcl
+ROUTE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/5_route.tcl
+HOLD_INPUTS := $(ROUTE_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/5_hold.tcl
+FINAL_INPUTS := $(HOLD_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/6_finish.tcl scripts/def_to_gds.py
 
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ echo "$(PNR) $(FLOW_HOME)"; sha256sum $(2); } > $(1).new
+	@{ echo "$(PNR) $(FLOW_HOME)$(if $(DERIVATIVE), derivative $(DERIVATIVE))"; sha256sum $(2); } > $(1).new
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
 
@@ -88,7 +94,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
 	grep -E '^(Outline|Scan|Design area)' $(FLOORPLAN_DIR)/1_floorplan.log
 
 $(PDN_DB): $(PDN_DIR)/inputs.sha256
-	$(call layout_stage,$(PDN_DIR),flow/2_pdn.tcl,FLOORPLAN_DB=$(FLOORPLAN_DB))
+	$(call layout_stage,$(PDN_DIR),$(PDN_SCRIPT),FLOORPLAN_DB=$(FLOORPLAN_DB))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	$(call layout_stage,$(PLACE_DIR),flow/3_place.tcl,PDN_DB=$(PDN_DB))

@@ -1,5 +1,6 @@
 # Hand-off views of the finished block for chip integration, for the base
-# revision (820 MHz) and the two timing-ECO revisions (850 MHz and 1 GHz)
+# revision (820 MHz), the two timing-ECO revisions (850 MHz and 1 GHz) and
+# derivative D1 (850 MHz). make handoff builds all four, without DERIVATIVE.
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func scan_shift
@@ -15,6 +16,8 @@ ECO_1GHZ_DB := $(BUILD_TOP)/eco_1ghz/$(TOP).odb
 HANDOFF_BASE_DB ?= $(FINAL_DB)
 HANDOFF_ECO_DB ?= $(ECO_850_DB)
 HANDOFF_ECO1G_DB ?= $(ECO_1GHZ_DB)
+D1_LAYOUT_DIR := $(BUILD)/$(TOP)_d1
+HANDOFF_D1_DB ?= $(D1_LAYOUT_DIR)/final/$(TOP).odb
 
 # View folders
 HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
@@ -23,6 +26,8 @@ ECO_HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff_eco
 ECO_HANDOFF_WORK ?= $(LAYOUT_DIR)/handoff_eco_work
 ECO_1GHZ_HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff_1ghz
 ECO_1GHZ_HANDOFF_WORK ?= $(LAYOUT_DIR)/handoff_1ghz_work
+D1_HANDOFF_DIR ?= $(D1_LAYOUT_DIR)/handoff
+D1_HANDOFF_WORK ?= $(D1_LAYOUT_DIR)/handoff_work
 
 # Each revision's folders, core period, and the rule that builds its database
 HANDOFF_BASE_DIR = $(HANDOFF_DIR)
@@ -43,17 +48,23 @@ HANDOFF_ECO1G_PERIOD_PS := 1000
 HANDOFF_ECO1G_LABEL := eco-1ghz
 HANDOFF_ECO1G_BUILD := eco-1ghz
 HANDOFF_ECO1G_BUILT = $(ECO_1GHZ_DB)
-HANDOFF_REVISIONS := BASE ECO ECO1G
+HANDOFF_D1_DIR = $(D1_HANDOFF_DIR)
+HANDOFF_D1_WORK = $(D1_HANDOFF_WORK)
+HANDOFF_D1_PERIOD_PS := 1176.5
+HANDOFF_D1_LABEL := d1
+HANDOFF_D1_BUILD := finish DERIVATIVE=d1
+HANDOFF_D1_BUILT = $(HANDOFF_D1_DB)
+HANDOFF_REVISIONS := BASE ECO ECO1G D1
 
 INTEGRATION_FIGURES ?= $(HANDOFF_WORK)/integration_figures.rst
 HANDOFF_SDC_TOLERANCE_PS := 0.5
 
-.PHONY: handoff handoff-base handoff-eco handoff-1ghz handoff-sdc-check handoff-sdc-check-base \
-  handoff-sdc-check-eco handoff-sdc-check-1ghz handoff-sdc-check-bad integration-figures
+.PHONY: handoff handoff-base handoff-eco handoff-1ghz handoff-d1 handoff-sdc-check handoff-sdc-check-base \
+  handoff-sdc-check-eco handoff-sdc-check-1ghz handoff-sdc-check-d1 handoff-sdc-check-bad integration-figures
 
-handoff: handoff-base handoff-eco handoff-1ghz
+handoff: handoff-base handoff-eco handoff-1ghz handoff-d1
 
-handoff-sdc-check: handoff-sdc-check-base handoff-sdc-check-eco handoff-sdc-check-1ghz
+handoff-sdc-check: handoff-sdc-check-base handoff-sdc-check-eco handoff-sdc-check-1ghz handoff-sdc-check-d1
 
 # Each revision's rules
 # $(1): BASE, ECO or ECO1G, $(2): base, eco or 1ghz
@@ -188,6 +199,7 @@ endef
 $(eval $(call handoff_revision,BASE,base))
 $(eval $(call handoff_revision,ECO,eco))
 $(eval $(call handoff_revision,ECO1G,1ghz))
+$(eval $(call handoff_revision,D1,d1))
 
 # The check must refuse a copy with one budget changed by 10 ps, and a copy
 # that still reads sign-off's budget file, and the copy's session must refuse

@@ -1,6 +1,6 @@
 # Own checks: scan shift through the layout netlists, four-state reset run, limits beside sign-off
 
-CHECK_DIR := $(BUILD)/h_chk
+CHECK_DIR ?= $(BUILD)/h_chk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 CLOCK_GATE_MODEL := tests/unit/models/icg_model.sv

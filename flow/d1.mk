@@ -1,0 +1,71 @@
+# Derivative D1: the targets that stand beside the layout stages, which any
+# layout target builds for D1 with DERIVATIVE=d1 (see the Makefile)
+
+D1_TARGETS := finish-d1 place-d1 cts-d1 route-d1 limits-check-d1 scan-sim-d1 floorplan-check-d1 equivalence-final-d1 \
+  ir-estimate-d1 hold-classes-d1
+.PHONY: $(D1_TARGETS) clock-arrival-check clock-arrival-check-bad signoff-run-d1 signoff-d1-1ghz-ir d1-checks
+
+$(D1_TARGETS):
+	$(SUBMAKE) --no-print-directory $(patsubst %-d1,%,$@) DERIVATIVE=d1
+
+# Clock arrival: the MAC neighbours clock their port registers at the mean
+# arrival of core_clk at the block's registers, to which the port budgets
+# count. They are matched to the 1.x figures of the integration notes
+# (run 06: 204.3, 151.4 and 122.6 ps at SS, TT and FF), and D1 must hold its
+# mean within 5 ps of them at each corner. The logs are those of the
+# integration figures, one corner a session on the finished database with
+# its extracted parasitics.
+CLOCK_ARRIVAL_REF := ss=204.3 tt=151.4 ff=122.6
+CLOCK_ARRIVAL_TOLERANCE_PS := 5
+CLOCK_ARRIVAL_LOGS = $(foreach corner,ss tt ff,$(HANDOFF_D1_WORK)/clock_latency_$(corner).log)
+define clock_arrival
+	python3 scripts/check_clock_arrival.py --tolerance $(CLOCK_ARRIVAL_TOLERANCE_PS) $(addprefix --ref ,$(CLOCK_ARRIVAL_REF)) \
+	  $(foreach corner,ss tt ff,--log $(corner)=$(1)_$(corner).log)
+endef
+
+clock-arrival-check: $(CLOCK_ARRIVAL_LOGS)
+	$(call clock_arrival,$(HANDOFF_D1_WORK)/clock_latency)
+
+# The checker passes the 1.x base's own logs, and refuses them with the FF
+# mean 8 ps late, the move that would break the chip's port hold.
+CLOCK_ARRIVAL_CASES := tests/cases/clock_arrival
+clock-arrival-check-bad:
+	mkdir -p $(BUILD)/clock_arrival_bad
+	$(call clock_arrival,$(CLOCK_ARRIVAL_CASES)/base) > $(BUILD)/clock_arrival_bad/good.txt
+	mkdir -p $(BUILD)/clock_arrival_bad/late
+	cp $(CLOCK_ARRIVAL_CASES)/base_ss.log $(CLOCK_ARRIVAL_CASES)/base_tt.log $(BUILD)/clock_arrival_bad/late/
+	cp $(CLOCK_ARRIVAL_CASES)/late_ff.log $(BUILD)/clock_arrival_bad/late/base_ff.log
+	! $(call clock_arrival,$(BUILD)/clock_arrival_bad/late/base) > $(BUILD)/clock_arrival_bad/late.txt
+	grep FAIL $(BUILD)/clock_arrival_bad/late.txt
+	grep -q '^FAIL ff core_clk mean arrival 130.6 ps, matched 122.6 ps, +8.0 ps' $(BUILD)/clock_arrival_bad/late.txt
+
+# Sign-off of D1, and D1's layout at the 1 GHz workload's power, judged for
+# its power and drop alone, each in its own output folder
+SIGNOFF_D1_CONFIG := signoff/$(TOP)_d1.toml
+SIGNOFF_D1_OUT := $(BUILD)/signoff/$(TOP)_d1
+SIGNOFF_D1_1GHZ_CONFIG := signoff/$(TOP)_d1_1ghz.toml
+SIGNOFF_D1_1GHZ_OUT := $(BUILD)/signoff/$(TOP)_d1_1ghz_ir
+
+signoff-run-d1:
+	$(SIGNOFF) run $(SIGNOFF_D1_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_D1_OUT)
+
+signoff-d1-1ghz-ir:
+	$(SIGNOFF) run $(SIGNOFF_D1_1GHZ_CONFIG) --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_D1_1GHZ_OUT)
+
+# The project's own checks of D1, as for the base
+d1-checks:
+	@status=0; \
+	$(SUBMAKE) --no-print-directory -k limits-check scan-sim floorplan-check equivalence-final DERIVATIVE=d1 || status=1; \
+	$(SUBMAKE) --no-print-directory -k clock-arrival-check || status=1; \
+	exit $$status
+
+# Setup at 1 GHz after the clock tree, for 1.x (make census-1ghz) or D1
+# (DERIVATIVE=d1): does D1's grid take the margin of bank 1's SRAM reads?
+CENSUS_1GHZ_OUT = $(CTS_DIR)/census_1ghz
+.PHONY: census-1ghz
+census-1ghz: $(CTS_DB)
+	mkdir -p $(CENSUS_1GHZ_OUT)
+	$(LAYOUT_ENV) SDC=constraints/$(TOP)_func.sdc DB=$(CTS_DB) CORE_PERIOD_PS=1000 OUT=$(CENSUS_1GHZ_OUT) $(PNR) flow/census_1ghz.tcl \
+	  > $(CENSUS_1GHZ_OUT)/census.log 2>&1 || { tail -n 20 $(CENSUS_1GHZ_OUT)/census.log; exit 1; }
+	grep -E '^(core_clk period|worst slack|Census|SRAM read)' $(CENSUS_1GHZ_OUT)/census.log
+	cat $(CENSUS_1GHZ_OUT)/census.tsv.summary
