@@ -64,3 +64,27 @@ ir-layers-bad:
 	$(call ir_must_fail,ir_layers,missing,^ir_layers: .*missing/VDD.log: no such file)
 	$(call ir_must_fail,ir_map,voltage,^ir_map: .*voltage/VDD.voltage.csv:3: voltage .0.69990x. is not a number)
 	@echo "ir-layers-bad: every damaged file was refused"
+
+# Drop estimate of a grid candidate on its placed database (or a later
+# one, IR_ESTIMATE_DB), fed at the chip's landing points of the locked D1
+# limits, which are the landing of every revision (flow/ir_estimate.tcl).
+# It judges grids against each other on one placement; sign-off's IR run on
+# the routed layout is the figure. The figures come out below the sign-off's
+# (1.96% against 2.26% on VDD for the 1.x placement at 850 MHz, run 12), so
+# a candidate must read under 1.25% by that ratio.
+IR_ESTIMATE_DB ?= $(PLACE_DB)
+IR_ESTIMATE_SPEF ?=
+IR_ESTIMATE_OUT ?= $(dir $(IR_ESTIMATE_DB))ir_estimate
+IR_ESTIMATE_LIMITS := signoff/$(TOP)_d1.limits.toml
+IR_ESTIMATE_ACTIVITY ?= 0.1
+IR_ESTIMATE_MACRO_MW := fakeram7_64x256 3.0 fakeram7_64x28 0.6 fakeram_256x64 1.5
+.PHONY: ir-estimate
+ir-estimate:
+	test -s $(IR_ESTIMATE_DB)
+	rm -rf $(IR_ESTIMATE_OUT) && mkdir -p $(IR_ESTIMATE_OUT)
+	python3 scripts/landing_vsrc.py --limits $(IR_ESTIMATE_LIMITS) --net VDD --volts 0.7 -o $(IR_ESTIMATE_OUT)/VDD.vsrc
+	python3 scripts/landing_vsrc.py --limits $(IR_ESTIMATE_LIMITS) --net VSS --volts 0.0 -o $(IR_ESTIMATE_OUT)/VSS.vsrc
+	$(LAYOUT_ENV) DB=$(IR_ESTIMATE_DB) SPEF=$(IR_ESTIMATE_SPEF) OUT=$(IR_ESTIMATE_OUT) IR_ACTIVITY=$(IR_ESTIMATE_ACTIVITY) \
+	  IR_MACRO_MW="$(IR_ESTIMATE_MACRO_MW)" $(PNR) flow/ir_estimate.tcl > $(IR_ESTIMATE_OUT)/ir_estimate.log 2>&1 \
+	  || { tail -n 20 $(IR_ESTIMATE_OUT)/ir_estimate.log; exit 1; }
+	python3 scripts/ir_estimate_summary.py --dir $(IR_ESTIMATE_OUT) | tee $(IR_ESTIMATE_OUT)/summary.txt; test $${PIPESTATUS[0]} -eq 0
