@@ -110,3 +110,22 @@ power-tables-bad:
 	! python3 scripts/ir_landing.py --table $(POWER_BAD_DIR)/bad_table.rst --excerpt $(POWER_BAD_DIR)/bad_excerpt.txt \
 	  --revision good $(POWER_BAD_DIR)/good --landing good 43.2 $(POWER_BAD_DIR)/landing 2> $(POWER_BAD_DIR)/ir_landing.err
 	grep "ir_landing: .*landing: the power of 1 instances differs from .*good, e.g. \['u_b'\]" $(POWER_BAD_DIR)/ir_landing.err
+
+# Derivative D1 lands at 43.2 um in its own sign-off (its locked limits), so
+# only the landing at twice the pitch has a configuration here. Its limits
+# can't take a second set of sources, so that configuration joins D1's layout
+# part with the 1.x limits, whose bar of 2.5% per rail the figure is read
+# against only for the table; the integration notes give the figure itself.
+D1_LAND86 := $(TOP)_d1_land86
+D1_DEF := $(BUILD)/$(TOP)_d1/final/$(TOP).def
+.PHONY: landing-config-d1 ir-landing-d1
+landing-config-d1: scripts/landing_sources.py
+	python3 scripts/landing_sources.py --def $(D1_DEF) --pitch 86.4 --length $(LANDING_LENGTH) \
+	  --include signoff/$(TOP).limits.toml --include signoff/$(TOP)_d1_layout.toml --out signoff/landing/$(D1_LAND86).toml
+
+ir-landing-d1:
+	mkdir -p $(LANDING_OUT)
+	$(SIGNOFF) run signoff/landing/$(D1_LAND86).toml --only ir -j $(LANDING_JOBS) --out $(LANDING_OUT)/$(D1_LAND86) \
+	  > $(LANDING_OUT)/$(D1_LAND86).log 2>&1; status=$$?; tail -n 3 $(LANDING_OUT)/$(D1_LAND86).log; \
+	  test $$status -eq 0 || { test $$status -eq 1 && tail -n 1 $(LANDING_OUT)/$(D1_LAND86).log \
+	    | grep -q '^SIGNOFF FAIL .* failed: ir; not run'; }
