@@ -12,16 +12,19 @@ all: place
 
 # Derivative D1 (doc/specification.rst, section Derivative D1): the same
 # netlist, outline, macros and pins as 1.x, with its own power grid, and the
-# placement, clock tree and routing redone on it at 850 MHz. Any layout
-# target with DERIVATIVE=d1 builds D1 in its own folder, from its own settings
-# overlay and grid script, and the name enters every stage's stamp; the 1.x
-# folders are neither read nor written by the layout stages. The D1 stages
-# read the 850 MHz functional constraints, so their reports named for
-# 820 MHz are at 850 MHz as well.
+# placement, clock tree and routing redone on it, closed at 850 MHz. Any
+# layout target with DERIVATIVE=d1 builds D1 in its own folder, from its own
+# settings overlay and grid script, and the name enters every stage's stamp;
+# the 1.x folders are neither read nor written by the layout stages. D1 is
+# placed and its tree built under the base's constraints, which gives it the
+# 1.x placement, chains and tree, and so the clock arrival that the chip is
+# matched to; from global routing on, its stages read the 850 MHz
+# constraints, so their reports named for 820 MHz are at 850 MHz as well.
 DERIVATIVE ?=
 ifeq ($(DERIVATIVE),d1)
 LAYOUT_DIR := $(BUILD)/$(TOP)_d1
 LAYOUT_SDC := constraints/$(TOP)_func_eco.sdc
+TREE_SDC := constraints/$(TOP)_func.sdc
 FLOW_SCRIPTS := flow/d1
 PDN_SCRIPT := flow/d1/2_pdn.tcl
 FLOW_SETTINGS := flow/settings.tcl $(filter-out $(PDN_SCRIPT),$(sort $(wildcard flow/d1/*.tcl)))

@@ -29,6 +29,9 @@ LAYOUT_CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a
 FLOW_SCRIPTS ?= flow
 FLOW_SETTINGS ?= flow/settings.tcl
 PDN_SCRIPT ?= flow/2_pdn.tcl
+# Constraints of the stages up to the clock tree, which a derivative may set
+# apart from those of routing and finish
+TREE_SDC ?= $(LAYOUT_SDC)
 LAYOUT_ENV := FLOW_DIR=$(FLOW_SCRIPTS) FLOW_HOME=$(FLOW_HOME) SDC=$(LAYOUT_SDC)
 
 .PHONY: floorplan pdn place cts route hold finish gds layout-inputs floorplan-check floorplan-check-bad image congestion-image image-routed
@@ -45,10 +48,10 @@ gds: $(FINAL_GDS)
 # A stage reruns only when the content of one of its inputs changes. Each
 # stamp holds the hashes of the inputs and the command, and is rewritten only
 # when they differ, so that make sees a new date on it only then.
-FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/1_floorplan.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(TREE_SDC) $(FLOW_SETTINGS) flow/1_floorplan.tcl flow/scan_swap.tcl
 PDN_INPUTS := $(FLOORPLAN_DB) $(FLOW_SETTINGS) $(PDN_SCRIPT)
-PLACE_INPUTS := $(PDN_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/3_place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(PLACE_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/4_cts.tcl flow/scan_order.tcl
+PLACE_INPUTS := $(PDN_DB) $(TREE_SDC) $(FLOW_SETTINGS) flow/3_place.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(PLACE_DB) $(TREE_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/4_cts.tcl flow/scan_order.tcl
 ROUTE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/5_route.tcl
 HOLD_INPUTS := $(ROUTE_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/5_hold.tcl
 FINAL_INPUTS := $(HOLD_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/6_finish.tcl scripts/def_to_gds.py
@@ -90,18 +93,18 @@ define layout_stage
 endef
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
-	$(call layout_stage,$(FLOORPLAN_DIR),flow/1_floorplan.tcl,NETLIST=$(LAYOUT_NETLIST))
+	$(call layout_stage,$(FLOORPLAN_DIR),flow/1_floorplan.tcl,SDC=$(TREE_SDC) NETLIST=$(LAYOUT_NETLIST))
 	grep -E '^(Outline|Scan|Design area)' $(FLOORPLAN_DIR)/1_floorplan.log
 
 $(PDN_DB): $(PDN_DIR)/inputs.sha256
 	$(call layout_stage,$(PDN_DIR),$(PDN_SCRIPT),FLOORPLAN_DB=$(FLOORPLAN_DB))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
-	$(call layout_stage,$(PLACE_DIR),flow/3_place.tcl,PDN_DB=$(PDN_DB))
+	$(call layout_stage,$(PLACE_DIR),flow/3_place.tcl,SDC=$(TREE_SDC) PDN_DB=$(PDN_DB))
 	cat $(PLACE_DIR)/area.rpt $(PLACE_DIR)/summary_820MHz.rpt $(PLACE_DIR)/summary_850MHz.rpt
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
-	$(call layout_stage,$(CTS_DIR),flow/4_cts.tcl,PLACE_DB=$(PLACE_DB))
+	$(call layout_stage,$(CTS_DIR),flow/4_cts.tcl,SDC=$(TREE_SDC) PLACE_DB=$(PLACE_DB))
 	cat $(CTS_DIR)/area.rpt $(CTS_DIR)/vt_share.rpt $(CTS_DIR)/summary_820MHz.rpt $(CTS_DIR)/summary_850MHz.rpt
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
