@@ -1,6 +1,7 @@
 # Setup at 1 GHz on a database after the clock tree: the failing endpoints by
 # unit, and the worst path out of each bank's SRAMs, which limit the 1 GHz
-# revision. The wires are estimated from the placement.
+# revision. The wires are estimated from the placement, or read from SPEF
+# when one is given.
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/path_census.tcl
@@ -14,8 +15,12 @@ set ::clock_tree_built 1
 set ::CORE_PERIOD_PS $::env(CORE_PERIOD_PS)
 read_sdc $::env(SDC)
 source $rc_script
-set_wire_rc -clock -layer $clock_estimate_layer
-estimate_parasitics -placement
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  set_wire_rc -clock -layer $clock_estimate_layer
+  estimate_parasitics -placement
+}
 set reports $::env(OUT)
 
 puts "core_clk period [get_property [get_clocks core_clk] period]"

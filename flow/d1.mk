@@ -59,13 +59,33 @@ d1-checks:
 	$(SUBMAKE) --no-print-directory -k clock-arrival-check || status=1; \
 	exit $$status
 
-# Setup at 1 GHz after the clock tree, for 1.x (make census-1ghz) or D1
-# (DERIVATIVE=d1): does D1's grid take the margin of bank 1's SRAM reads?
+# Setup at 1 GHz after the clock tree and on the routed wires, for 1.x
+# (make census-1ghz) or D1 (DERIVATIVE=d1): does D1's grid take the margin of
+# bank 1's SRAM reads?
 CENSUS_1GHZ_OUT = $(CTS_DIR)/census_1ghz
+CENSUS_1GHZ_ROUTED_OUT = $(HOLD_DIR)/census_1ghz
+# $(1): database, $(2): parasitics or nothing, $(3): output folder
+define census_1ghz
+	mkdir -p $(3)
+	$(LAYOUT_ENV) SDC=constraints/$(TOP)_func.sdc DB=$(1) SPEF=$(2) CORE_PERIOD_PS=1000 OUT=$(3) $(PNR) flow/census_1ghz.tcl \
+	  > $(3)/census.log 2>&1 || { tail -n 20 $(3)/census.log; exit 1; }
+	grep -E '^(core_clk period|worst slack|Census|SRAM read)' $(3)/census.log
+	cat $(3)/census.tsv.summary
+endef
 .PHONY: census-1ghz
-census-1ghz: $(CTS_DB)
-	mkdir -p $(CENSUS_1GHZ_OUT)
-	$(LAYOUT_ENV) SDC=constraints/$(TOP)_func.sdc DB=$(CTS_DB) CORE_PERIOD_PS=1000 OUT=$(CENSUS_1GHZ_OUT) $(PNR) flow/census_1ghz.tcl \
-	  > $(CENSUS_1GHZ_OUT)/census.log 2>&1 || { tail -n 20 $(CENSUS_1GHZ_OUT)/census.log; exit 1; }
-	grep -E '^(core_clk period|worst slack|Census|SRAM read)' $(CENSUS_1GHZ_OUT)/census.log
-	cat $(CENSUS_1GHZ_OUT)/census.tsv.summary
+census-1ghz: $(CTS_DB) $(HOLD_DB)
+	$(call census_1ghz,$(CTS_DB),,$(CENSUS_1GHZ_OUT))
+	$(call census_1ghz,$(HOLD_DB),$(HOLD_DIR)/$(TOP).spef,$(CENSUS_1GHZ_ROUTED_OUT))
+
+# D1's scan chains as a hand-off view, traced from its routed netlist by the
+# scan-shift check, and their table for the integration notes, compared
+# chain by chain with the 1.x base's order
+D1_CHAINS := $(BUILD)/h_chk_d1/scan/$(TOP)_routed/chains.json
+BASE_CHAINS := $(BUILD)/h_chk/scan/$(TOP)_routed/chains.json
+.PHONY: handoff-d1-chains
+handoff-d1-chains:
+	$(SUBMAKE) --no-print-directory scan-sim DERIVATIVE=d1
+	$(SUBMAKE) --no-print-directory scan-sim DERIVATIVE=
+	mkdir -p $(D1_HANDOFF_DIR) $(D1_HANDOFF_WORK)
+	python3 scripts/scan_chain_table.py $(D1_CHAINS) --compare $(BASE_CHAINS) -o $(D1_HANDOFF_WORK)/scan_chains.rst
+	cp $(D1_CHAINS) $(D1_HANDOFF_DIR)/$(TOP)_scan_chains.json

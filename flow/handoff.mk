@@ -62,7 +62,7 @@ HANDOFF_SDC_TOLERANCE_PS := 0.5
 .PHONY: handoff handoff-base handoff-eco handoff-1ghz handoff-d1 handoff-sdc-check handoff-sdc-check-base \
   handoff-sdc-check-eco handoff-sdc-check-1ghz handoff-sdc-check-d1 handoff-sdc-check-bad integration-figures
 
-handoff: handoff-base handoff-eco handoff-1ghz handoff-d1
+handoff: handoff-base handoff-eco handoff-1ghz handoff-d1 handoff-d1-chains
 
 handoff-sdc-check: handoff-sdc-check-base handoff-sdc-check-eco handoff-sdc-check-1ghz handoff-sdc-check-d1
 
