@@ -201,9 +201,10 @@ class Tech:
         self.pitch = {}
         self.cut_classes = {}
         self.macros = {}
+        self.vias = {}
 
 
-BLOCKS_SKIPPED = ("VIA", "VIARULE", "SITE", "PROPERTYDEFINITIONS", "SPACING", "NONDEFAULTRULE")
+BLOCKS_SKIPPED = ("VIARULE", "SITE", "PROPERTYDEFINITIONS", "SPACING", "NONDEFAULTRULE")
 
 
 def read_lefs(paths, net):
@@ -215,6 +216,8 @@ def read_lefs(paths, net):
         pin = None
         port_layer = None
         skip = None
+        via = None
+        via_layer = None
         for number, raw in enumerate(lines, start=1):
             line = raw.split("#", 1)[0].strip()
             if not line:
@@ -225,6 +228,28 @@ def read_lefs(paths, net):
             if skip is not None:
                 if words[0] == "END" and words[1:2] == [skip]:
                     skip = None
+                continue
+            # Fixed vias of the technology, which the grid may place by name
+            if via is not None:
+                if words[0] == "END" and words[1:2] == [via["name"]]:
+                    if not via["rects"]:
+                        fail(f"{path}:{number}: via {via['name']} has no rectangles")
+                    tech.vias[via["name"]] = via
+                    via = None
+                elif words[0] == "LAYER" and len(words) >= 2:
+                    via_layer = words[1]
+                elif words[0] == "RECT":
+                    try:
+                        box = tuple(int(round(float(value) * 1000)) for value in words[1:5])
+                    except ValueError:
+                        fail(f"{path}:{number}: unparsable RECT")
+                    if via_layer is None or len(box) != 4:
+                        fail(f"{path}:{number}: via rectangle without a layer or four values")
+                    via["rects"].append((via_layer, box))
+                continue
+            if macro is None and layer is None and words[0] == "VIA" and len(words) >= 2:
+                via = {"name": words[1], "rects": []}
+                via_layer = None
                 continue
             if macro is None and layer is None and words[0] in BLOCKS_SKIPPED:
                 skip = words[1] if words[0] in ("VIA", "VIARULE", "SITE", "NONDEFAULTRULE") and len(words) > 1 else words[0]
@@ -341,6 +366,7 @@ def read_def(path, net, tech):
     if not os.path.isfile(path):
         fail(f"{path}: no such file")
     layout = Layout()
+    layout.vias.update(tech.vias)
     blocks = {name for name, macro in tech.macros.items() if macro["class"].startswith("BLOCK")}
     section = None
     statement = ""
@@ -416,7 +442,7 @@ def read_special_wire(line, number, path, layout):
     via = re.search(r"\)\s+([A-Za-z_]\S*)\s*;?\s*$", rest)
     if via:
         if via.group(1) not in layout.vias:
-            fail(f"{path}:{number}: via {via.group(1)} is not in the VIAS section")
+            fail(f"{path}:{number}: via {via.group(1)} is neither in the VIAS section nor in the LEF files")
         layout.placed_vias.append((via.group(1), points[-1]))
         return
     half = width // 2
