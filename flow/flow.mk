@@ -34,7 +34,8 @@ PDN_SCRIPT ?= flow/2_pdn.tcl
 TREE_SDC ?= $(LAYOUT_SDC)
 LAYOUT_ENV := FLOW_DIR=$(FLOW_SCRIPTS) FLOW_HOME=$(FLOW_HOME) SDC=$(LAYOUT_SDC)
 
-.PHONY: floorplan pdn place cts route hold finish gds layout-inputs floorplan-check floorplan-check-bad image congestion-image image-routed
+.PHONY: floorplan pdn place cts route hold finish gds layout-inputs floorplan-check floorplan-check-bad image congestion-image image-routed \
+  image-grid
 
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
@@ -159,7 +160,7 @@ ROUTED_IMAGE := doc/images/routed.png
 # $(1): image, $(2): view, $(3): DEF, $(4): resolution in um a pixel
 define layout_image
 	mkdir -p $(dir $(1))
-	FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) DEF=$(3) IMAGE=$(abspath $(1)) VIEW=$(2) RESOLUTION=$(4) \
+	FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) DEF=$(3) IMAGE=$(abspath $(1)) VIEW=$(2) RESOLUTION=$(4) AREA="$(if $(filter grid,$(2)),$(GRID_AREA))" \
 	  $(OPENROAD_GUI) -gui scripts/layout_image.tcl > $(dir $(3))image_$(2).log 2>&1 \
 	  || { tail -n 20 $(dir $(3))image_$(2).log; exit 1; }
 	ls -l $(1)
@@ -170,6 +171,12 @@ image: $(PLACE_DB)
 
 congestion-image: $(PLACE_DB)
 	$(call layout_image,$(PLACE_DIR)/congestion.png,congestion,$(PLACE_DIR)/$(TOP)_placed.def,0.35)
+
+# D1's supply straps over bank 1, where the 1.x drop was worst
+GRID_IMAGE ?= doc/images/grid_d1_bank1.png
+GRID_AREA ?= 95 120 161.7 201
+image-grid: $(FINAL_DB)
+	$(call layout_image,$(GRID_IMAGE),grid,$(FINAL_DIR)/$(TOP).def,0.1)
 
 # The picture must stay under 300 kB for the README
 image-routed: $(FINAL_DB)

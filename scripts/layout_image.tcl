@@ -1,4 +1,5 @@
-# Picture of a layout from its DEF: the units in colours, the congestion estimate (VIEW=congestion) or the wires (VIEW=routed)
+# Picture of a layout from its DEF: the units in colours, the congestion estimate (VIEW=congestion), the wires (VIEW=routed)
+# or the supply straps (VIEW=grid), of the die or of AREA (x0 y0 x1 y1 in um)
 
 source $::env(FLOW_DIR)/settings.tcl
 
@@ -28,6 +29,16 @@ if {[info exists ::env(VIEW)] && $::env(VIEW) eq "congestion"} {
   foreach layer {M8 V8 M9 V9 Pad} {
     gui::set_display_controls "Layers/$layer" visible false
   }
+} elseif {[info exists ::env(VIEW)] && $::env(VIEW) eq "grid"} {
+  # The supply straps from M5 up, over the SRAM outlines
+  gui::set_display_controls "Instances/Macro" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+  foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 V5 V6 V7 V8 V9 Pad} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
 } else {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
@@ -48,5 +59,8 @@ set dbu [[ord::get_db_block] getDefUnits]
 set margin 3.0
 set area [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu - $margin}] \
   [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin}]]
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+  set area $::env(AREA)
+}
 save_image -area $area -resolution $::env(RESOLUTION) $::env(IMAGE)
 exit
