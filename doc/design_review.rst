@@ -5,8 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and who worked concrete cases through it. A second reading of the plan
 added four more cases (S1 to S4), and the message model one more (M1). A
 reading of the integration notes' IR figures after release 1.1 added P1 and
-P2. Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
+P2. The plan for derivative D1, a second hard macro with a new power grid,
+was read in the same way, and its rows D1 to D8 have a table of their own.
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``tb/bosham_bas_tb.sv``);
 Murphi models are described in *Bosham-BAS protocol models*.
 
@@ -178,3 +180,117 @@ Murphi models are described in *Bosham-BAS protocol models*.
        and strengthen M5 to M7 between the SRAM rows and the landings.
      - Run 10 (``make ir-landing`` with ``signoff/landing/``,
        ``make ir-layers``, ``make ir-map``; ``make ir-layers-bad``).
+
+Derivative D1 plan
+------------------
+
+Derivative D1 keeps the 1.x netlist, outline, macro placement and pins, and
+redesigns the power grid below the M9 pins so that the block takes only half
+of the 2.5% IR budget (*Bosham-BAS specification*, section Derivative D1).
+The first version of its plan called the new layout the next stepping's
+revision. The plan was rewritten with the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - New M6 and M7 straps around the SRAMs would land at the worst IR
+       point, the east side of bank 1's channel. That is the block's worst
+       congestion, and the clock trunk runs there on M6 and M7. The plan
+       judged only changes in the standard-cell area by their track cost.
+     - serious
+     - New M6 and M7 straps go inside the SRAM footprints only, and extra
+       M8 rows, which take no signal track, come first. Any strap outside a
+       footprint is judged by its track cost at global route against its
+       share of the drop.
+     - Global-route congestion of D1 against the base, with the strap
+       choices and their figures (run 12).
+   * - D2
+     - ``make finish`` and then the same target with the grid variable, in
+       one folder: the stage stamps hash files and not make variables, so
+       the second build reads as up to date and the other grid is signed
+       off. The 1.x folder also feeds the ECO starts, the landing
+       configurations and the hand-off views.
+     - serious
+     - ``DERIVATIVE=d1`` selects D1's settings overlay and grid script, the
+       name enters every stage stamp, and D1 builds into
+       ``build/bosham_bas_d1``.
+     - A D1 build after a 1.x build in one checkout (run 12). The release
+       run compares the 1.x DEF, GDS and hand-off hashes with release 1.2's
+       (run 13).
+   * - D3
+     - The MAC neighbours clock their port registers at the block's mean
+       arrival of ``core_clk`` (204.3, 151.4 and 122.6 ps at SS, TT and FF),
+       and port hold at the chip has about 8 ps to spare. A new tree that
+       moved the FF mean by 8 ps would break it, while the plan told the
+       chip that nothing changes.
+     - serious
+     - D1 is placed and its tree built under the base's constraints, which
+       gives it the 1.x tree, and a project check holds its mean arrival
+       within 5 ps of 1.x's at each corner. The grid's extra capacitance on
+       the clock wires leaves D1 +7.6 / +5.3 /
+       +4.1 ps late at SS / TT / FF, so it misses at SS and TT:
+       the integration notes give D1's figures and ask for the neighbours to
+       be re-matched, and the miss is listed.
+     - ``make clock-arrival-check`` on D1's finished database (run 12, and
+       in the release run). ``make clock-arrival-check-bad`` in CI.
+   * - D4
+     - The plan judged the grid at 850 MHz alone. At the landed ratio of
+       1.124 between 1 GHz and 850 MHz (run 10), a grid at exactly 1.25% at
+       850 MHz drops about 1.40% at 1 GHz, and bank 1's SRAM reads, which
+       limit the 1 GHz grade at +13.6 ps, face the new straps.
+     - serious
+     - D1 has no 1 GHz revision. Its layout is also run at the 1 GHz
+       workload's power against the same 1.25%, and its setup is taken at
+       1000 ps by a path census after the clock tree. The 1.x 1 GHz
+       revision stays listed as over its share at the landing.
+     - ``make signoff-d1-1ghz-ir`` (``signoff/bosham_bas_d1_1ghz.toml``
+       with ``--only power,ir``), and ``make census-1ghz DERIVATIVE=d1``
+       beside ``make census-1ghz`` (run 12).
+   * - D5
+     - The statement of work makes the 850 MHz revision the next stepping's,
+       by ECO on the frozen base with the grid and clock tree unchanged and
+       at most 3% of cells touched. A new grid and a full re-placement in
+       its place contradict it.
+     - serious
+     - The 1.x base and its ECO revisions stay the delivered ones. D1 is a
+       separate hard macro for a later chip or stepping, named
+       ``bosham_bas_d1``, and the documents say that it is not the
+       statement of work's 850 MHz revision.
+     - The release run of the four configurations (run 13). The
+       specification says so in section Derivative D1.
+   * - D6
+     - The plan set the M5 pitch over the SRAMs from their M4 pins, but the
+       M4 supply stripes run the width of the macro, so every M5 strap
+       crosses all of them. The sign-off's model injects a macro's current
+       at the centre of its stripes.
+     - minor
+     - A uniform M5 pitch over each macro (1.08 um), set from the estimated
+       drop and not aligned to the injection point. The specification gives
+       that point.
+     - ``make ir-estimate`` of the candidate pitches, with their M5 track
+       cost (run 12).
+   * - D7
+     - A finer M8 pitch with no strap of the same net under a landing row
+       leaves the landing on bare M9, and the landing run stops with no node
+       under its sources.
+     - minor
+     - The M8 straps under the landing rows stay where they are (pitch
+       7.2 um at the 1.x offset), and the new ones go between them.
+     - D1's sign-off IR run with its sources at the landing
+       (``signoff/bosham_bas_d1.toml``).
+   * - D8
+     - Stitching the chains again after a new placement changes the scan
+       chain order, and with it the chip's test patterns.
+     - minor
+     - The integration notes issue D1's chains. D1 keeps the 1.x placement,
+       so its chains come out in the 1.x order, and the chain table says so
+       chain by chain.
+     - Scan check of D1 in its sign-off, ``make scan-sim-d1``, and the chain
+       table of ``make handoff-d1-chains`` (run 12).

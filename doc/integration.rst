@@ -13,14 +13,17 @@ swapped 880 cells, added 2 buffers and moved 25 cells, so its netlist,
 parasitics and timing views are its own, and it is signed off (run 09).
 Once the chip's landing on the supply pins is counted, though, its static
 IR drop on VDD is 0.04% over the statement of work's 2.5% (section Power).
-This page gives what the chip integrator needs beyond *Bosham-BAS
-interface*.
+Derivative D1 is a separate hard macro for a later chip or stepping, with
+the same outline, pins and landing and a stronger power grid, and it is not
+one of these revisions (section Derivative D1). This page gives what the
+chip integrator needs beyond *Bosham-BAS interface*.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the three revisions (``make handoff-base``,
-``make handoff-eco`` and ``make handoff-1ghz`` build one). Each revision is named by its database,
+``make handoff`` builds the views of the three revisions and of D1
+(``make handoff-base``, ``make handoff-eco``, ``make handoff-1ghz`` and
+``make handoff-d1`` build one; D1's are in section Derivative D1). Each revision is named by its database,
 and its GDS and netlist are taken from beside it:
 
 .. list-table::
@@ -500,3 +503,207 @@ specified 0.6 mW. Every drop on this page therefore rests on SRAM currents
 above the specified estimates, and is an upper bound on the SRAM side until
 the SRAMs have real views. The hand-off's Liberty views carry the same SRAM
 views.
+
+Derivative D1
+-------------
+
+D1 (``bosham_bas_d1``) is a hard macro of its own, for a later chip or
+stepping. It is not the statement of work's 850 MHz revision, which stays
+the ECO revision above. D1 is built from the same synthesized netlist, with
+the same outline, macro placement, signal pins and M9 supply pins as 1.x,
+so the chip's floorplan, pin abstract and Pad-layer landing are unchanged.
+Below M9 its grid is stronger (*Bosham-BAS specification*, section
+Derivative D1), and it is routed and signed off at 850 MHz
+(1176.5 ps, run 12). Its GDS names its top cell ``bosham_bas``, as 1.x's
+do, so a chip uses D1 in place of 1.x and not beside it.
+
+``make handoff`` builds D1's views with the others (``make handoff-d1`` for
+D1 alone), in the 1.x format, from ``build/bosham_bas_d1/final/bosham_bas.odb``
+(``HANDOFF_D1_DB``) into ``build/bosham_bas_d1/handoff/``, with the check
+results in ``build/bosham_bas_d1/handoff_work/``. The folder also holds
+``bosham_bas_scan_chains.json``, D1's chains as traced from its routed
+netlist.
+
+Landing and drop
+~~~~~~~~~~~~~~~~
+
+The chip lands on D1 exactly as on 1.x, at the rows of section Power. D1's
+sign-off feeds each rail only at those landing points and holds the drop to
+1.25% per rail, half of the statement of work's 2.5%, so the chip's grid
+and package may drop the other 1.25% between the supply and the landing
+points. Every figure is in percent of 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Rail
+     - Power
+     - Drop, landed every 43.2 um (sign-off)
+     - Drop, landed every 86.4 um
+     - Left for the chip above the landings
+   * - 850 MHz
+     - VDD
+     - 56.6 mW
+     - 1.11%
+     - 1.54%
+     - 1.39%
+   * - 850 MHz
+     - VSS
+     - 56.6 mW
+     - 1.09%
+     - 2.48%
+     - 1.41%
+   * - 1 GHz, for reference
+     - VDD
+     - 63.0 mW
+     - 1.26% (1.2557%, over)
+     - not run
+     - 1.24%
+   * - 1 GHz, for reference
+     - VSS
+     - 63.0 mW
+     - 1.23%
+     - not run
+     - 1.27%
+
+The drop is worst on the M4 supply pins of the 64x28 window SRAMs, as in
+1.x (bank 1's on VDD, bank 0's on VSS). The worst standard-cell terminal is
+at 0.55% on either rail. The map gives D1's VDD drop at
+850 MHz, landed every 43.2 um (run 12, ``make ir-map``):
+
+.. image:: images/ir_drop_d1_landing.png
+
+D1 has no 1 GHz revision. The 1 GHz rows only show what its grid would
+leave a later one: on VDD it is 0.006% over the block's 1.25%, and the
+chip would have 1.24% above the landings. The landing every 43.2 um is
+required. At twice the pitch D1 drops 1.54% on VDD and 2.48% on VSS, far
+over its share. The SRAM power basis is that of 1.x above, so these
+figures too are upper bounds on the SRAM side.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+D1 has the 1.x clock tree, but its grid adds capacitance to the clock
+wires, and its mean ``core_clk`` arrival at the registers is later. The MAC
+neighbours must be matched to D1's figures, not to 1.x's, at SS and TT:
+
+.. list-table:: Clock insertion delay of ``core_clk`` in ps, earliest / mean / latest (run 12)
+   :header-rows: 1
+
+   * - Layout
+     - SS
+     - TT
+     - FF
+   * - 1.x (run 06)
+     - 176.7 / 204.3 / 251.1
+     - 130.0 / 151.4 / 185.4
+     - 103.5 / 122.6 / 151.1
+   * - D1
+     - 183.8 / 211.9 / 259.1
+     - 134.6 / 156.7 / 190.8
+     - 106.9 / 126.7 / 154.8
+
+The project's check allows 5 ps between D1's mean and 1.x's at each
+corner. D1 is +7.6 ps later at SS, +5.3 ps at TT and
++4.1 ps at FF, so only FF, the corner of port hold, is within
+it. Averaged over the 1,389 port registers alone, as sign-off's clock
+check does, D1 is 7.1, 5.9 and 5.1 ps later. ``reg_clk`` has the 1.x tree too (77.0 / 84.5 / 92.4 ps at SS).
+
+Scan chains
+~~~~~~~~~~~
+
+D1 has 16 chains, 15 on ``core_clk`` and chain 15 on ``reg_clk``, with
+inverting outputs, as 1.x. Its placement is 1.x's, so every chain holds the
+same flops in the same order as 1.x's, and 1.x's test patterns apply. The
+full order is ``bosham_bas_scan_chains.json`` in D1's hand-off folder
+(``make handoff-d1-chains``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Length
+     - First flop (at scan_in)
+     - Last flop (at scan_out)
+     - Order as 1.x
+   * - 0
+     - 740
+     - ``u_lane[1].u_rx.pin_keep[0][0]$_DFFE_PP_``
+     - ``u_lane[1].u_rx.fcs[12]$_DFFE_PP_``
+     - same
+   * - 1
+     - 748
+     - ``u_lane[0].u_rx.pin_data[0][27]$_DFFE_PP_``
+     - ``u_lane[0].u_rx.pin_data[1][28]$_DFFE_PP_``
+     - same
+   * - 2
+     - 739
+     - ``u_lane[0].u_rx.pin_data[1][8]$_DFFE_PP_``
+     - ``u_lane[0].u_rx.fcs_prev[2]$_DFFE_PP_``
+     - same
+   * - 3
+     - 740
+     - ``u_lane[0].u_rx.fcs[19]$_DFFE_PP_``
+     - ``u_lane[0].u_rx.fcs[31]$_DFFE_PP_``
+     - same
+   * - 4
+     - 732
+     - ``u_map.g_copy[0].ce$_SDFF_PP0_``
+     - ``u_lane[0].u_rx.run_ta[45]$_DFFE_PP_``
+     - same
+   * - 5
+     - 738
+     - ``u_lane[3].u_rx.fcs[13]$_DFFE_PP_``
+     - ``u_lane[0].u_rx.v_check$_SDFF_PP0_``
+     - same
+   * - 6
+     - 749
+     - ``u_lane[0].u_rx.queue_sn[3][0]$_DFFE_PP_``
+     - ``u_lane[0].u_rx.touch_session[1][36]$_DFF_P_``
+     - same
+   * - 7
+     - 736
+     - ``u_lane[0].u_rx.touch_session[0][35]$_DFF_P_``
+     - ``u_lane[0].u_rx.touch_session[0][55]$_DFF_P_``
+     - same
+   * - 8
+     - 735
+     - ``u_lane[0].u_rx.touch_session[1][49]$_DFF_P_``
+     - ``u_lane[0].u_rx.touch_session[1][15]$_DFF_P_``
+     - same
+   * - 9
+     - 724
+     - ``u_bank[0].u_pipe.win_wdata_q[15]$_DFF_P_``
+     - ``u_bank[0].u_pipe.bitmap_q[251]$_DFF_P_``
+     - same
+   * - 10
+     - 741
+     - ``u_bank[0].u_pipe.bitmap_q[93]$_DFF_P_``
+     - ``u_bank[0].u_pipe.bitmap_q[223]$_DFF_P_``
+     - same
+   * - 11
+     - 748
+     - ``u_bank[0].u_pipe.bitmap_q[212]$_DFF_P_``
+     - ``u_bank[0].u_pipe.bitmap_q[254]$_DFF_P_``
+     - same
+   * - 12
+     - 743
+     - ``u_bank[1].u_pipe.bitmap_q[237]$_DFF_P_``
+     - ``u_bank[1].u_pipe.bitmap_q[109]$_DFF_P_``
+     - same
+   * - 13
+     - 728
+     - ``u_bank[1].u_pipe.bitmap_q[208]$_DFF_P_``
+     - ``u_bank[1].u_pipe.bitmap_q[249]$_DFF_P_``
+     - same
+   * - 14
+     - 728
+     - ``u_ba_asm.u_packer.slot[1][119]$_DFFE_PP_``
+     - ``u_ba_asm.u_packer.slot[1][243]$_DFFE_PP_``
+     - same
+   * - 15
+     - 126
+     - ``u_reg_port.x_wdata[12]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[12]$_SDFFE_PP0P_``
+     - same

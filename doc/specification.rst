@@ -435,3 +435,263 @@ frozen RTL. Its netlist has SHA-256
 ``9642c912cf6aedf3b0e44a604ea4b0e027a0ef3c614d767976b2fdc9fc840f12`` and
 holds 56,482 standard cells, taps and fillers aside, so the ECO may change
 at most 1,694 of them.
+
+Derivative D1
+-------------
+
+Derivative D1 (``bosham_bas_d1``) is a second hard macro, offered for a later
+chip or stepping. It is built from the same synthesized netlist as the 1.x
+revisions and keeps their outline, macro placement, signal pins and M9
+supply pins, so a chip's floorplan, pin abstract and Pad-layer landing are
+the same for both. Below the M9 pins it has a power grid of its own, and
+placement, scan stitching, clock tree, routing and fill are redone on that
+grid, closed at 850 MHz. The aim is a block that leaves the chip's grid and
+package half of the 2.5% IR budget per rail. At the landing the 1.x
+revisions leave them 0.24% to 0.40% at 820 and 850 MHz, and nothing on VDD
+at 1 GHz (run 10).
+
+D1 is not the statement of work's 850 MHz revision. That revision is made
+by the timing ECO on the frozen 1.x base, with the base's grid and clock
+tree, and it stays a delivered revision together with the base and the
+1 GHz grade. D1 has no 1 GHz revision.
+
+Power grid
+~~~~~~~~~~
+
+In 1.x the worst drop at the landing is on the M4 supply stripes of bank 1's
+64x28 window SRAM. Along the path from there back to a landing, about a
+third of the drop lies on those stripes, which the 5.4 um M5 straps pick up
+at only two or three points each, and most of the rest in the M5 to M8
+straps that carry the current to the landing (run 10). D1 keeps every 1.x
+strap and adds metal where that drop lies:
+
+.. list-table:: Power grid straps, width and pitch in um
+   :header-rows: 1
+
+   * - Layer
+     - 1.x
+     - D1, core
+     - D1, inside each SRAM footprint
+   * - M1, M2
+     - followpin rails
+     - as 1.x
+     - none
+   * - M5
+     - 0.12 pairs at 5.4
+     - as 1.x
+     - 0.12 pairs at 1.08
+   * - M6
+     - 0.288 pairs at 5.4
+     - as 1.x
+     - 0.288 pairs at 1.35
+   * - M7
+     - 0.544 pairs at 10.8
+     - as 1.x
+     - 0.544 pairs at 2.7
+   * - M8
+     - 1.6 VSS/VDD pairs at 21.6
+     - 2.0 VSS/VDD pairs at 7.2, 1.x centres kept
+     - none
+   * - M9
+     - 1.6 pins at 21.6
+     - as 1.x
+     - none
+
+Each change answers a part of that drop:
+
+- M8 at 7.2 um and 2 um wide. M8 carries no signal (signals route on M2 to
+  M7), so more and wider M8 takes no routing track. The offset and the
+  3.2 um between the centres of a pair are those of 1.x, and 7.2 um is a
+  third of 21.6 um, so every 1.x row keeps its centre, the rows under the
+  landing included, and two more pairs go between each two 1.x pairs. A
+  landing must sit over an M8 strap of its net, because a landing on bare
+  M9 has no via below it and the drop analysis finds no node under its
+  source. 2 um is the widest M8 that the technology allows.
+- M5 over the SRAMs at 1.08 um. The M4 supply stripes of an SRAM run the
+  width of the macro, so every M5 strap over it crosses all of them. At a
+  uniform 1.08 um pitch no point of a stripe is more than 0.54 um from a
+  strap of its net. The sign-off's static drop model injects a macro's whole
+  current at the centre of its supply stripes, at (133.567, 148.944) for
+  bank 1's 64x28 SRAM. We did not align the pitch to that point, because a
+  strap placed there would improve the figure more than the supply of a
+  macro whose current is spread along its stripes.
+- M6 at 1.35 um and M7 at 2.7 um over the SRAMs, with vias from M4 to M5,
+  M5 to M6, M6 to M7 and M7 to the core grid's M8. These spread each
+  macro's current over the M8 rows above it. They go inside the footprints
+  only. The worst point of 1.x is at the east side of bank 1's channel, the
+  block's worst congestion, where the clock trunk runs on M6 and M7, and
+  straps there would take tracks from the signals and the trunk. 2.7 um is
+  close to the finest M7 pitch that the grid generator accepts for these
+  straps (2.05 um).
+- No halo. The SRAM grid has no halo, because a halo keeps the core grid's
+  straps out of a band round each macro, and the core rows in that band
+  then lose their vias up.
+
+We chose the pitches with the flow's drop estimate on the placed database
+(``make ir-estimate``), fed at the chip's landing points with the specified
+SRAM power added to what the views charge. The estimate only compares grids
+on one placement, and it reads lower than sign-off, by more once the grid
+is strong (1.96% against 2.26% on VDD for 1.x, 0.77% against 1.21% for the
+second candidate below). Part of the gap is that it prices M8 and M9 by the
+extraction rules (0.34 and 0.36 ohm a square) where sign-off takes 0.40,
+which moved the second candidate from 0.77% to 0.83%. We did not trace the
+rest, so the estimate ranks candidates and sign-off gives the figure:
+
+.. list-table:: Estimated drop at the worst SRAM terminal, VDD / VSS (run 12)
+   :header-rows: 1
+
+   * - Grid
+     - Estimate
+     - Sign-off
+   * - 1.x
+     - 1.96% / 1.81%
+     - 2.26% / 2.16% (run 10)
+   * - First candidate: M8 at 10.8, SRAM M5 at 1.08, M6 at 2.7, M7 at 5.4
+     - 1.02% / 1.09%
+     -
+   * - First candidate, M8 at 7.2
+     - 0.93% / 0.99%
+     -
+   * - First candidate, SRAM M6 at 1.35
+     - 0.89% / 0.99%
+     -
+   * - First candidate, SRAM M7 at 2.7
+     - 0.96% / 1.02%
+     -
+   * - Second candidate: the three changes together
+     - 0.77% / 0.77%
+     - 1.21% / 1.20% (run 12)
+   * - Second candidate, SRAM M5 at 0.54, not taken
+     - 0.71% / 0.73%
+     -
+   * - D1: second candidate with M8 2 um wide
+     - 0.69% / 0.68%
+     - 1.11% / 1.09% (run 12)
+
+With M8 and M9 taken as ideal, the estimate of the second candidate fell
+from 0.77% to 0.28%, so most of what is left lies in M8 and M9 between the
+SRAMs and the landing points. M9 is frozen with the pins, and M8 was at its
+widest, so D1 stops there. The finer M5 over the SRAMs would have gained
+0.06% for more M5 over the macros, and it was not taken.
+
+IR share
+~~~~~~~~
+
+D1's share of the static IR drop is 1.25% of the supply on each rail at
+850 MHz, fed only at the chip's landing points. These are the landing rows
+of *Bosham-BAS integration notes* (section Power): one Pad-layer strap of
+each rail every 43.2 um across the M9 pins, over 4.8 um of each pin, at the
+rows over an M8 strap of the same net (VDD at y = 9.36 + 43.2j um, VSS at
+y = 27.76 + 43.2j um). The other 1.25% belongs to the chip's grid and
+package above those points. D1's sign-off configuration
+(``signoff/bosham_bas_d1.toml``) places the sources of the drop analysis at
+exactly these points and holds each rail to 1.25%, so its signed-off figure
+is the block's share. It is taken at the sign-off's own power, which is an
+upper bound on the SRAM side, because the placeholder SRAM views charge
+2.3 to 2.8 mW a macro on top of the specified power (run 10).
+
+D1 has no 1 GHz revision, but its grid should not rule one out. In 1.x the
+landed drop at 1 GHz is 1.124 times that at 850 MHz (run 10). D1's layout
+is therefore also run at the 1 GHz workload's power, for power and drop
+alone (``make signoff-d1-1ghz-ir``), against the same 1.25%, and a path
+census at 1000 ps (``make census-1ghz DERIVATIVE=d1`` beside
+``make census-1ghz``) shows what the straps did to bank 1's SRAM reads,
+which limit the 1.x 1 GHz grade (+13.6 ps at sign-off after its ECO,
+run 08). At the 1 GHz workload's power (63.0 mW against the 850 MHz
+workload's 56.6 mW) D1 drops 1.2557% on VDD, just over the 1.25%, and
+1.23% on VSS, so a 1 GHz grade of D1 would need a little more grid or a
+finer landing. The census found the grid's cost on bank 1's window read to
+be 1.4 ps on the routed wires (-9.4 ps in the 1.x base, -10.8 ps in D1,
+both before any 1 GHz ECO).
+
+.. list-table:: D1's static drop at the landing, in percent of 0.7 V (run 12)
+   :header-rows: 1
+
+   * - Power
+     - VDD
+     - VSS
+   * - 850 MHz workload (sign-off)
+     - 1.11%
+     - 1.09%
+   * - 1 GHz workload
+     - 1.26% (1.2557%, over)
+     - 1.23%
+
+Placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC neighbours clock their port registers at the block's mean arrival
+of ``core_clk`` at its registers, from which the port budgets count, and
+they are matched to the 1.x figures (run 06). D1 is placed and its tree is
+built under the base's constraints, and the grid does not enter placement,
+so D1's placed and clock-tree databases carry 1.x's cells and nets unchanged
+(run 12). D1 therefore has the 1.x placement, scan chains and tree. From
+global routing on, its stages read the 850 MHz constraints and repair to
+them. The 1.x base met 850 MHz after the same tree, with its timing ECO
+changing no cell (run 07), so this costs D1 nothing at 850 MHz. Trials
+that placed and built the tree at 850 MHz gave trees whose mean arrival came
+out 7 to 24 ps later at SS (run 12).
+
+The grid still moves the arrival. The denser M8 above the M7 clock wires
+and the straps beside the M6 and M7 wires over the SRAMs add capacitance,
+and the same tree arrives later once routed. ``make clock-arrival-check``
+reads the clock latency of D1's finished database, one corner a session
+with its extracted parasitics, and fails unless D1's mean lies within 5 ps
+of the 1.x figure at every corner. ``make clock-arrival-check-bad`` (in CI)
+checks that it passes the 1.x base's logs and refuses them with the FF mean
+8 ps late. D1 misses at SS and TT, so the integration notes give its
+figures and ask for the neighbours to be re-matched:
+
+.. list-table:: Mean arrival of ``core_clk`` at the registers, in ps
+   :header-rows: 1
+
+   * - Corner
+     - 1.x (run 06)
+     - D1 (run 12)
+     - D1 - 1.x
+   * - SS
+     - 204.3
+     - 211.9
+     - +7.6
+   * - TT
+     - 151.4
+     - 156.7
+     - +5.3
+   * - FF
+     - 122.6
+     - 126.7
+     - +4.1
+
+Building D1
+~~~~~~~~~~~
+
+Any layout target builds D1 when ``DERIVATIVE=d1`` is given
+(``make finish DERIVATIVE=d1``, or the short form ``make finish-d1``). D1
+builds into ``build/bosham_bas_d1`` from the shared synthesized netlist.
+The variable selects D1's settings overlay ``flow/d1/settings.tcl``, which
+reads the shared settings and sets D1's pitches, its grid script
+``flow/d1/2_pdn.tcl``, and the constraints of its stages. Every other stage
+runs the shared script. D1's files are inputs of the stage stamps, and every
+stamp also carries the name ``d1``, so a D1 build after a 1.x build in the
+same checkout never takes a 1.x stage as up to date. Apart from the
+synthesized netlist, D1's layout stages never read or write the 1.x folders,
+so a D1 build leaves the 1.x databases alone, and with them the ECO starts,
+the landing configurations and the 1.x hand-off views.
+
+``make handoff`` builds D1's views too, in ``build/bosham_bas_d1/handoff``,
+with its scan chains. D1 is signed off with ``make signoff-run-d1``, and
+``make d1-checks`` runs the project's checks on it (limits, scan shift,
+floorplan, equivalence of the routed netlist and clock arrival). D1 meets
+the targets above for the 850 MHz revision on its own layout. Hold repair
+adds 2,504 buffers, against 2,440 in the 1.x base (run 12).
+
+Scan chains
+~~~~~~~~~~~
+
+D1 has the 1.x chains: fifteen on ``core_clk`` and one on ``reg_clk``,
+stitched by location at placement and again along the clock tree. Since
+D1's placement and tree are 1.x's, every chain has the 1.x order
+(run 12), and test patterns made for 1.x apply to it. The integration notes
+issue D1's chains all the same, from its own routed netlist. Scan shift
+through D1's routed netlist is checked in its sign-off and by
+``make scan-sim-d1``.

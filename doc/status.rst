@@ -35,6 +35,24 @@ The three revisions
      - ``f52c28e15f75446b15590d8b86141db5069f2d4dac86c39ecdb81cc3b4c665dd``
      - ``signoff/bosham_bas_1ghz.toml``
 
+Derivative D1 is a fourth layout and a hard macro of its own, not a
+revision of the statement of work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Core period
+     - How it is made
+     - Netlist SHA-256
+     - Sign-off configuration
+   * - Derivative D1
+     - 1176.5 ps
+     - ``make finish DERIVATIVE=d1``: the base's netlist, placement and
+       clock tree on a new grid, routed and closed at 850 MHz (run 12)
+     - ``5fb7615b1e45b3b47f7fc004c8bd93bf22841876b691728cc909a1c1d977ab3c``
+     - ``signoff/bosham_bas_d1.toml``
+
 The ECO stage of commit ``4623305`` built both ECO databases. A clean
 checkout of ``c809bf8`` rebuilds the three netlists and DEFs byte for byte,
 and since that commit the GDS too, which is now written without dates
@@ -69,6 +87,19 @@ round tables, with the flow's own figures, are in the run records.
 Open items
 ----------
 
+- **D1's clock arrival.** D1 has the 1.x clock tree, but its grid adds
+  capacitance to the clock wires, and its mean ``core_clk`` arrival at the
+  registers is 7.6 / 5.3 / 4.1 ps later than 1.x's at SS / TT / FF (run 12). The
+  project's check allows 5 ps, so it fails at SS and TT. The integration
+  notes give D1's figures and ask the chip to match its MAC neighbours to
+  them. Trials of the tree builder's options did not win the difference
+  back.
+- **D1's drop by layer.** The drop rebuild of run 10 refused D1's sign-off
+  run at two SRAM terminals (5 uV off against 1.7 uV), so the split of D1's
+  remaining drop by layer rests on the flow's estimate, which puts most of
+  it in M8 and M9 between the SRAMs and the landing points, and which reads
+  well under sign-off for reasons we did not trace (run 12).
+
 - **SRAM views are estimates.** Timing through the SRAMs rests on their
   typical-only views derated by 10%. At 1 GHz the worst setup path is the
   SRAM read of bank 1, with 13.6 ps to spare. For power, sign-off adds the
@@ -85,14 +116,16 @@ Open items
   worst point is on the M4 supply pins of bank 1's 64x28 window SRAM:
   about a third of the drop lies along those pins, and the rest in the M5
   to M8 straps from the landings. The grid is frozen, so no layout changes
-  for it. A later stepping would pick the SRAM pins up at more points and
-  strengthen M5 to M7 over the SRAM rows, which we have not tried. At twice
-  the landing pitch every revision is over (2.94% to 3.76%).
+  for it. At twice the landing pitch every revision is over (2.94% to
+  3.76%). Derivative D1 picks the SRAM pins up at more points and adds M5
+  to M8 over and beside the SRAMs, and drops 1.11% / 1.09%
+  at the landing at 850 MHz (run 12).
 - **One mutant survives**: a part-select bounds compare in a lane's TID
   compare that is true for every input. The tool's proof timed out on it,
   so it counts as a survivor; the bars pass in all three configurations
   (run 09).
-- **Hold buffers.** Hold repair still adds 2,440 buffers. Shift hops take
+- **Hold buffers.** Hold repair still adds 2,440 buffers (2,504 in D1,
+  the extra 64 from its repair at 850 MHz on the routed wires, run 12). Shift hops take
   422 of them since the chains follow the clock tree (run 06). Most of the
   rest serve the lane and user-list inputs, whose capture registers sit
   behind their unit's clock gate, about 24 ps after the mean arrival that
@@ -143,6 +176,8 @@ single process. Figures:
   machine out of memory (run 09), so ``make signoff`` now runs two.
 - Release 1.0, two revisions, from a clean checkout of ``d874041``:
   35 min 46 s, largest process 11.7 GB.
+- ``.ci/run`` on a clean clone of ``690dda7``: 12 min 13 s, 16 of 16 steps,
+  beside a sign-off run and two drop runs.
 - ``.ci/run`` on a clean clone of ``047569c``: 10 min 38 s, 15 of 15 steps.
 - ``.ci/run`` on a clean clone of ``c809bf8``: 9 min 19 s (run 09).
 

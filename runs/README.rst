@@ -130,3 +130,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - 16,792
+   * - ``12_derivative_d1.rst`` (derivative D1: a stronger grid below the M9 pins for 1.25% per rail at the landing, the 1.x placement and tree, closed at 850 MHz)
+     - GDS, whole sign-off of D1 with ``--record``
+     - +89.1 at 850 MHz (flow, hold stage); sign-off +96.1 ps
+     - 0
+     - +11.5 (sign-off +10.3 ps)
+     - 0
+     - 0
+     - 16,796

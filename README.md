@@ -11,12 +11,23 @@ register port on its own 200 MHz clock. The block is one flat level in
 ASAP7 with ten SRAM macros and about 51,000 standard cells, in three
 revisions of one layout: the base at 820 MHz, and the 850 MHz and 1 GHz
 revisions made from it by timing ECOs. All three are signed off.
+Derivative D1 is a separate hard macro for a later chip or stepping: the
+same netlist, outline and pins with a stronger power grid, signed off at
+850 MHz with half of the IR budget.
 
 ![Routed block](doc/images/routed_block.png)
 
 The signed-off routed base (run 06): standard cells coloured by unit, the
 ten SRAMs outlined, port pins on the die edge (`make image-readme`;
 *Bosham-BAS status and open items* says what is where).
+
+![D1's grid over bank 1](doc/images/grid_d1_bank1.png)
+
+Derivative D1's supply straps from M5 up over bank 1, the north-east corner
+of the block (run 12, `make image-grid DERIVATIVE=d1`): the 2 um M8 rows
+every 7.2 um across the die, the 1.6 um M9 pins, and the dense M5 to M7
+straps inside the bank's two SRAM footprints. Its drop map at the chip's
+landing points is `doc/images/ir_drop_d1_landing.png`.
 
 ## Targets and results
 
@@ -26,27 +37,28 @@ Slack, skew, IR drop, power, coverage and mutants are sign-off's figures;
 insertion delay and SLVT share are the project's own checks on the same
 databases.
 
-| Target | Limit | Base, 820 MHz | ECO, 850 MHz | ECO, 1 GHz |
-|---|---|---|---|---|
-| Setup slack, SS | >= 0 | +139.7 ps (09) | +96.7 ps (09) | +13.6 ps (09) |
-| Hold slack, FF | >= 0 | +11.5 ps (09) | +11.5 ps (09) | +9.7 ps (09) |
-| Insertion delay of `core_clk`, SS | <= 350 ps | 251.1 ps latest (09), 207.6 ps mean (06) | 251.1 ps latest (09), same tree | 250.9 ps latest (09), 207.5 ps mean (08) |
-| Port-register skew | <= 30 ps | 12.9 ps (09) | 12.9 ps (09) | 12.9 ps (09) |
-| SLVT share of standard cells | <= 32% | 0.29% (09) | 0.29% (09) | 1.61% (09) |
-| Static IR drop, VDD / VSS, fed over the whole M9 pins (sign-off) | <= 2.5% per rail | 1.95% / 1.87% (09) | 2.00% / 1.92% (09) | 2.26% / 2.17% (09) |
-| Static IR drop, VDD / VSS, landed every 43.2 um on the M9 pins | <= 2.5% per rail, block and chip together | 2.20% / 2.10% (10) | 2.26% / 2.16% (10) | **2.54%** / 2.43% (10) |
-| Outline | 1.25 tall to wide, 52% | 1.249, core 157.356 x 196.56 um, 52.4% at the floorplan (06) | same layout | same outline |
-| Die area | <= 32,500 um2 | 32,477 um2 (06) | same | same |
-| Synthesized cells | about 51,000, at most 102,000 | 50,779 at `LANES` = 8 (06) | same netlist | same synthesis |
-| Layers | M1 to M7 signals, M8 and M9 power | as planned (06) | same | same |
-| Bank update rate | <= 3 cycles | 3.0 (09) | 3.0 (09) | 3.0 (09) |
-| Block-ack stream | <= 1 cycle a beat | 1.0 (09) | 1.0 (09) | 1.0 (09) |
-| Block-ack latency, no contention | <= 64 cycles | 51 at most at 8 lanes (09); 64 at 10 lanes (`tests/run_lanes10.sh`) | 51 (09) | 51 (09) |
-| Lines / branches covered | >= 90% | 99.80% / 99.75% (09) | same (09) | same at 1.0 ns (09) |
-| Mutants caught, all / control | >= 85% / 70% | 29 of 30 / 20 of 20 (09) | same (09) | same at 1.0 ns (09) |
-| Power on the workload run | | 55.3 mW (09), 40.9 mW of it the SRAMs (10) | 56.6 mW (09), 41.7 mW SRAMs (10) | 63.0 mW (09), 45.7 mW SRAMs (10) |
-| ECO changed instances | <= 3% of 56,482 | | 0 (09) | 907, 1.61% (09) |
-| Sign-off | SIGNOFF PASS | PASS (09) | PASS (09) | PASS (09) |
+| Target | Limit | Base, 820 MHz | ECO, 850 MHz | ECO, 1 GHz | D1, 850 MHz |
+|---|---|---|---|---|---|
+| Setup slack, SS | >= 0 | +139.7 ps (09) | +96.7 ps (09) | +13.6 ps (09) | +96.1 ps (12) |
+| Hold slack, FF | >= 0 | +11.5 ps (09) | +11.5 ps (09) | +9.7 ps (09) | +10.3 ps (12) |
+| Insertion delay of `core_clk`, SS | <= 350 ps | 251.1 ps latest (09), 207.6 ps mean (06) | 251.1 ps latest (09), same tree | 250.9 ps latest (09), 207.5 ps mean (08) | 259.1 ps latest, 211.9 ps mean (12) |
+| Mean `core_clk` arrival at the registers, SS / TT / FF | D1 within 5 ps of 1.x | 204.3 / 151.4 / 122.6 ps (06) | same tree | 204.3 / 151.4 / 122.6 ps (08) | **211.9 / 156.7** / 126.7 ps (12) |
+| Port-register skew | <= 30 ps | 12.9 ps (09) | 12.9 ps (09) | 12.9 ps (09) | 12.9 ps (12) |
+| SLVT share of standard cells | <= 32% | 0.29% (09) | 0.29% (09) | 1.61% (09) | 0.29% (12) |
+| Static IR drop, VDD / VSS, fed over the whole M9 pins (sign-off) | <= 2.5% per rail | 1.95% / 1.87% (09) | 2.00% / 1.92% (09) | 2.26% / 2.17% (09) | not run; D1 is signed off at the landing |
+| Static IR drop, VDD / VSS, landed every 43.2 um on the M9 pins | <= 2.5% per rail, block and chip together | 2.20% / 2.10% (10) | 2.26% / 2.16% (10) | **2.54%** / 2.43% (10) | 1.11% / 1.09% (12), limit 1.25% for the block alone |
+| Outline | 1.25 tall to wide, 52% | 1.249, core 157.356 x 196.56 um, 52.4% at the floorplan (06) | same layout | same outline | same outline |
+| Die area | <= 32,500 um2 | 32,477 um2 (06) | same | same | same |
+| Synthesized cells | about 51,000, at most 102,000 | 50,779 at `LANES` = 8 (06) | same netlist | same synthesis | same netlist |
+| Layers | M1 to M7 signals, M8 and M9 power | as planned (06) | same | same | same (12) |
+| Bank update rate | <= 3 cycles | 3.0 (09) | 3.0 (09) | 3.0 (09) | 3.0 (12) |
+| Block-ack stream | <= 1 cycle a beat | 1.0 (09) | 1.0 (09) | 1.0 (09) | 1.0 (12) |
+| Block-ack latency, no contention | <= 64 cycles | 51 at most at 8 lanes (09); 64 at 10 lanes (`tests/run_lanes10.sh`) | 51 (09) | 51 (09) | 51 (12) |
+| Lines / branches covered | >= 90% | 99.80% / 99.75% (09) | same (09) | same at 1.0 ns (09) | 99.80% / 99.75% (12) |
+| Mutants caught, all / control | >= 85% / 70% | 29 of 30 / 20 of 20 (09) | same (09) | same at 1.0 ns (09) | 29 of 30 / 20 of 20 (12) |
+| Power on the workload run | | 55.3 mW (09), 40.9 mW of it the SRAMs (10) | 56.6 mW (09), 41.7 mW SRAMs (10) | 63.0 mW (09), 45.7 mW SRAMs (10) | 56.6 mW (12) |
+| ECO changed instances | <= 3% of 56,482 | | 0 (09) | 907, 1.61% (09) | |
+| Sign-off | SIGNOFF PASS | PASS (09) | PASS (09) | PASS (09) | PASS (12) |
 
 SRAM timing rests on typical-only views derated by 10%. Both IR rows count
 each SRAM at its specified power plus what its placeholder view charges
@@ -61,6 +73,13 @@ in full.
 
 ## Status
 
+Derivative D1 is signed off: `make signoff-run-d1 SIGNOFF_FLAGS=--record`
+gave SIGNOFF PASS (29 checks) with its drop held to 1.25% per rail at the
+chip's landing points (run 12). It misses the project's check of its mean
+clock arrival, 5 ps from 1.x's, at SS and TT, so the chip must match its MAC
+neighbours to D1's own figures (*Bosham-BAS integration notes*, section
+Derivative D1). The 1.x layouts and hand-off files are unchanged.
+
 The three revisions are signed off. From a clean checkout of `c0872f7`
 (release 1.2), `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
 for the base (29 checks), the 850 MHz revision (30) and the 1 GHz revision
@@ -69,6 +88,11 @@ Every figure of the three reports came out as in run 09, on layouts byte
 for byte those of release 1.1; `runs/signoff.csv` records them.
 
 Open (in full in `doc/status.rst`):
+
+- D1's mean `core_clk` arrival is 7.6 / 5.3 / 4.1 ps later than 1.x's at
+  SS / TT / FF, over the 5 ps of its check at SS and TT (run 12).
+- D1 at the 1 GHz workload's power drops 1.2557% on VDD at the landing,
+  just over the 1.25%; D1 has no 1 GHz revision (run 12).
 
 - At the chip's landing on the M9 pins (every 43.2 um), the 1 GHz revision
   drops 2.54% on VDD, over the 2.5% before the chip's own grid, and leaves
@@ -79,7 +103,7 @@ Open (in full in `doc/status.rst`):
   views, and the SRAMs count 40.9 to 45.7 mW in the IR figures against the
   specified 17.4 mW, because the placeholder views charge every clock edge.
 - One mutant survives (a part-select bounds compare whose proof timed out).
-- Hold repair adds 2,440 buffers.
+- Hold repair adds 2,440 buffers (2,504 in D1).
 - The ten-lane latency is exactly 64 cycles.
 - DRC ran on the windows that the tool chooses; the SRAMs are black boxes
   in DRC and LVS.
@@ -121,17 +145,26 @@ layout flow through placement, equivalence of the placed netlist with the
 RTL, the early sign-off on the placed DEF, and the project's own checks
 (floorplan, scan shift, four-state reset run, limits), each with its bad
 case, the bad cases of the IR analysis scripts (`make power-tables-bad`,
-`make ir-layers-bad`), and ends with a pass and fail count. `.ci/run` calls it from a clean
-checkout: 15 of 15 steps passed on a clean clone of `047569c` in 10 min 38 s.
+`make ir-layers-bad`) and of D1's clock-arrival check
+(`make clock-arrival-check-bad`), and ends with a pass and fail count. `.ci/run` calls it from a clean
+checkout: 16 of 16 steps passed on a clean clone of `690dda7` in 12 min 13 s, beside sign-off runs.
 
-`make signoff` rebuilds the three revisions from a clean checkout (the base
-to GDS, then both timing ECOs), runs the three configurations' whole
-sign-off, two side by side, and then the project's own checks of each
-revision. `make signoff SIGNOFF_FLAGS=--release` is the release run.
+`make signoff` rebuilds the three revisions and D1 from a clean checkout
+(the base to GDS, then both timing ECOs, then D1), runs the four
+configurations' whole sign-off, two side by side, and then the project's
+own checks of each layout. `make signoff SIGNOFF_FLAGS=--release` is the
+release run. Any layout target builds D1 with `DERIVATIVE=d1`, in
+`build/bosham_bas_d1` (`make finish DERIVATIVE=d1`, or `make finish-d1`).
+
+Targets of D1: `signoff-run-d1`, `d1-checks` (limits, scan shift,
+floorplan, equivalence, clock arrival), `clock-arrival-check`,
+`signoff-d1-1ghz-ir`, `landing-config-d1` and `ir-landing-d1`,
+`census-1ghz` (also for 1.x), `ir-estimate` (a grid candidate's drop on its
+placed database), `handoff-d1` and `handoff-d1-chains`, and `image-grid`.
 
 Other targets: `make synth`, `place`, `cts`, `route`, `hold`, `finish`,
 `eco`, `eco-1ghz`, `eco-check(-1ghz)`, `equivalence-eco(-1ghz)`,
-`scan-sim-eco(-1ghz)`, `handoff` (views of the three revisions),
+`scan-sim-eco(-1ghz)`, `handoff` (views of the three revisions and D1),
 `handoff-sdc-check`, `integration-figures`, `image-readme`, `model`
 (Murphi models, outside CI), `limits-check`, and for the IR analysis of
 run 10 `landing-configs`, `ir-landing`, `sram-power`, `ir-landing-table`,
