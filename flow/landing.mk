@@ -121,7 +121,8 @@ D1_DEF := $(BUILD)/$(TOP)_d1/final/$(TOP).def
 .PHONY: landing-config-d1 ir-landing-d1
 landing-config-d1: scripts/landing_sources.py
 	python3 scripts/landing_sources.py --def $(D1_DEF) --pitch 86.4 --length $(LANDING_LENGTH) \
-	  --include signoff/$(TOP).limits.toml --include signoff/$(TOP)_d1_layout.toml --out signoff/landing/$(D1_LAND86).toml
+	  --include signoff/$(TOP).limits.toml --include signoff/$(TOP)_d1_layout.toml --target landing-config-d1 \
+	  --out signoff/landing/$(D1_LAND86).toml
 
 ir-landing-d1:
 	mkdir -p $(LANDING_OUT)
