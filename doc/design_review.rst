@@ -234,8 +234,8 @@ revision. The plan was rewritten with the fixes below.
      - D1 is placed and its tree built under the base's constraints, which
        gives it the 1.x tree, and a project check holds its mean arrival
        within 5 ps of 1.x's at each corner. The grid's extra capacitance on
-       the clock wires leaves D1 +7.6 / +5.3 /
-       +4.1 ps late at SS / TT / FF, so it misses at SS and TT:
+       the clock wires leaves D1 7.6 / 5.3 /
+       4.1 ps late at SS / TT / FF, so it misses at SS and TT:
        the integration notes give D1's figures and ask for the neighbours to
        be re-matched, and the miss is listed.
      - ``make clock-arrival-check`` on D1's finished database (run 12, and

@@ -586,7 +586,8 @@ Clock arrival
 
 D1 has the 1.x clock tree, but its grid adds capacitance to the clock
 wires, and its mean ``core_clk`` arrival at the registers is later. The MAC
-neighbours must be matched to D1's figures, not to 1.x's, at SS and TT:
+neighbours of a chip that uses D1 must be matched to D1's figures, not to
+1.x's:
 
 .. list-table:: Clock insertion delay of ``core_clk`` in ps, earliest / mean / latest (run 12)
    :header-rows: 1
@@ -605,10 +606,10 @@ neighbours must be matched to D1's figures, not to 1.x's, at SS and TT:
      - 106.9 / 126.7 / 154.8
 
 The project's check allows 5 ps between D1's mean and 1.x's at each
-corner. D1 is +7.6 ps later at SS, +5.3 ps at TT and
-+4.1 ps at FF, so only FF, the corner of port hold, is within
-it. Averaged over the 1,389 port registers alone, as sign-off's clock
-check does, D1 is 7.1, 5.9 and 5.1 ps later. ``reg_clk`` has the 1.x tree too (77.0 / 84.5 / 92.4 ps at SS).
+corner. D1 is 7.6 ps later at SS, 5.3 ps at TT and 4.1 ps at FF, so it
+holds only at FF, the corner of port hold. Averaged over the 1,389 port
+registers alone, as sign-off's clock check does, D1 is 7.1, 5.9 and 5.1 ps
+later. ``reg_clk`` has the 1.x tree too (77.0 / 84.5 / 92.4 ps at SS).
 
 Scan chains
 ~~~~~~~~~~~

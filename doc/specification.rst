@@ -628,9 +628,10 @@ so D1's placed and clock-tree databases carry 1.x's cells and nets unchanged
 (run 12). D1 therefore has the 1.x placement, scan chains and tree. From
 global routing on, its stages read the 850 MHz constraints and repair to
 them. The 1.x base met 850 MHz after the same tree, with its timing ECO
-changing no cell (run 07), so this costs D1 nothing at 850 MHz. Trials
-that placed and built the tree at 850 MHz gave trees whose mean arrival came
-out 7 to 24 ps later at SS (run 12).
+changing no cell (run 07), and D1 signs off at 850 MHz with +96.1 ps of
+setup. Two trials that placed and built the tree at 850 MHz came out 10.9
+and 24.2 ps later at SS once routed, against 7.6 ps for the 1.x tree on
+D1's grid (run 12).
 
 The grid still moves the arrival. The denser M8 above the M7 clock wires
 and the straps beside the M6 and M7 wires over the SRAMs add capacitance,

@@ -154,6 +154,12 @@ the landing that the chip must provide, and lists the 1 GHz overrun above
 (run 10). Its layouts and its 39 hand-off files are release 1.1's byte for
 byte, and its release run passed for all three revisions (run 11).
 
+Release 2.0 (``52f3d28``) adds derivative D1 (run 12). Its release run
+signed off the four configurations from a clean checkout, with the 1.x
+layouts and hand-off files byte for byte those of release 1.2 and D1's
+those of run 12, and every project check passed but D1's clock arrival
+(run 13).
+
 Run time and memory
 -------------------
 
@@ -162,6 +168,11 @@ project's 15-core, 47 GB machine; they vary from machine to machine and
 with the other load on it. The maximum resident set is that of the largest
 single process. Figures:
 
+- ``make signoff SIGNOFF_FLAGS=--release`` of the three revisions and D1
+  from a clean checkout of ``52f3d28`` (run 13): 1 h 47 min 02 s, largest
+  process 10.6 GB, used memory at most 36.7 GB, nothing else beside it. The
+  rebuild of the four layouts took about 8 minutes, and ``make handoff``
+  afterwards 7 min 07 s.
 - ``make signoff SIGNOFF_FLAGS=--release`` of the three revisions from a
   clean checkout of ``c0872f7`` (run 11): 1 h 54 min 50 s, largest process
   10.1 GB, used memory at most 34.2 GB. Two rebuilds of the layouts and

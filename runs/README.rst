@@ -138,3 +138,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - 16,796
+   * - ``13_release_2_0.rst`` (release run of release 2.0: the three 1.x revisions and D1)
+     - whole sign-off of the four, SIGNOFF PASS with ``--release``; 1.x layouts and hand-off views byte for byte release 1.2's, D1's run 12's
+     - unchanged (runs 09 and 12)
+     - 0
+     - unchanged (runs 09 and 12)
+     - 0
+     - 0
+     - 16,792 (1.x), 16,796 (D1)

@@ -66,26 +66,24 @@ each SRAM at its specified power plus what its placeholder view charges
 second feeds the rails only where the chip must land (*Bosham-BAS
 integration notes*, section Power). The layouts are those that the committed flow builds:
 the base from the RTL frozen at `0c4022d` through the flow of `3da93ec`,
-and both ECO revisions by the ECO stage of `4623305`; `c809bf8` rebuilds
+and both ECO revisions by the ECO stage of `4623305`; D1 by the flow of
+`52f3d28`, which rebuilds it byte for byte (runs 12 and 13); `c809bf8` rebuilds
 their netlists and DEFs byte for byte, and writes the GDS without dates. *Bosham-BAS status and open items* (`doc/status.rst`)
 gives their netlists' SHA-256, how the ECOs were made and every open item
 in full.
 
 ## Status
 
-Derivative D1 is signed off: `make signoff-run-d1 SIGNOFF_FLAGS=--record`
-gave SIGNOFF PASS (29 checks) with its drop held to 1.25% per rail at the
-chip's landing points (run 12). It misses the project's check of its mean
-clock arrival, 5 ps from 1.x's, at SS and TT, so the chip must match its MAC
-neighbours to D1's own figures (*Bosham-BAS integration notes*, section
-Derivative D1). The 1.x layouts and hand-off files are unchanged.
-
-The three revisions are signed off. From a clean checkout of `c0872f7`
-(release 1.2), `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
-for the base (29 checks), the 850 MHz revision (30) and the 1 GHz revision
-(30), lock and record included, and every project check passed (run 11).
-Every figure of the three reports came out as in run 09, on layouts byte
-for byte those of release 1.1; `runs/signoff.csv` records them.
+Release 2.0 (`52f3d28`) adds derivative D1 to the three revisions. From a
+clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS for the base (29 checks), the 850 MHz revision (30), the 1 GHz
+revision (30) and D1 (30), lock and record included (run 13). The 1.x
+layouts and their 39 hand-off files are release 1.2's byte for byte, and
+D1's layout is run 12's. D1's drop is held to 1.25% per rail at the chip's
+landing points (1.11% / 1.09%). Every project check passed but one: D1's
+mean clock arrival misses the 5 ps of its check at SS and TT, so the chip
+must match its MAC neighbours to D1's own figures (*Bosham-BAS integration
+notes*, section Derivative D1), and `make signoff` ends with exit 1 on it.
 
 Open (in full in `doc/status.rst`):
 
@@ -93,7 +91,6 @@ Open (in full in `doc/status.rst`):
   SS / TT / FF, over the 5 ps of its check at SS and TT (run 12).
 - D1 at the 1 GHz workload's power drops 1.2557% on VDD at the landing,
   just over the 1.25%; D1 has no 1 GHz revision (run 12).
-
 - At the chip's landing on the M9 pins (every 43.2 um), the 1 GHz revision
   drops 2.54% on VDD, over the 2.5% before the chip's own grid, and leaves
   the chip 0.07% on VSS; the base leaves 0.30% / 0.40% and the 850 MHz
@@ -131,6 +128,14 @@ Releases are marked by commit; the repository carries no tags.
   clean checkout of that commit, 1 h 54 min 50 s beside other runs, largest
   process 10.1 GB (run 11). Later commits change documents only. Open: the
   items under Status.
+- **2.0, commit `52f3d28`**: adds derivative D1, a separate hard macro
+  for a later chip or stepping with the same outline, pins and landing and
+  a stronger grid below M9, signed off at 850 MHz with 1.25% per rail at
+  the landing, and its hand-off views and scan chains (`make handoff`). The
+  four configurations SIGNOFF PASS with `--release` from a clean checkout
+  of that commit, 1 h 47 min 02 s, largest process 10.6 GB, with the 1.x
+  layouts and hand-off files byte for byte those of release 1.2 (run 13).
+  Later commits change documents only. Open: the items under Status.
 
 ## Building and testing
 
