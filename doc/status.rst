@@ -187,6 +187,7 @@ single process. Figures:
   machine out of memory (run 09), so ``make signoff`` now runs two.
 - Release 1.0, two revisions, from a clean checkout of ``d874041``:
   35 min 46 s, largest process 11.7 GB.
+- ``.ci/run`` on a clean clone of ``b940995``: 9 min 34 s, 16 of 16 steps.
 - ``.ci/run`` on a clean clone of ``690dda7``: 12 min 13 s, 16 of 16 steps,
   beside a sign-off run and two drop runs.
 - ``.ci/run`` on a clean clone of ``047569c``: 10 min 38 s, 15 of 15 steps.

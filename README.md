@@ -152,7 +152,7 @@ RTL, the early sign-off on the placed DEF, and the project's own checks
 case, the bad cases of the IR analysis scripts (`make power-tables-bad`,
 `make ir-layers-bad`) and of D1's clock-arrival check
 (`make clock-arrival-check-bad`), and ends with a pass and fail count. `.ci/run` calls it from a clean
-checkout: 16 of 16 steps passed on a clean clone of `690dda7` in 12 min 13 s, beside sign-off runs.
+checkout: 16 of 16 steps passed on a clean clone of `b940995` in 9 min 34 s.
 
 `make signoff` rebuilds the three revisions and D1 from a clean checkout
 (the base to GDS, then both timing ECOs, then D1), runs the four
