@@ -10,34 +10,41 @@ $(D1_TARGETS):
 
 # Clock arrival: the MAC neighbours clock their port registers at the mean
 # arrival of core_clk at the block's registers, to which the port budgets
-# count. They are matched to the 1.x figures of the integration notes
-# (run 06: 204.3, 151.4 and 122.6 ps at SS, TT and FF), and D1 must hold its
-# mean within 5 ps of them at each corner. The logs are those of the
-# integration figures, one corner a session on the finished database with
-# its extracted parasitics.
-CLOCK_ARRIVAL_REF := ss=204.3 tt=151.4 ff=122.6
+# count, and they are matched to the 1.x base. D1 must hold two means within
+# 5 ps of the base's at each corner: over every register, and over the
+# registers at the ports. Both come from one script, one corner a session,
+# on each finished database with its extracted parasitics. The count of port
+# registers is printed beside sign-off's (1,389), which finds them its own way.
 CLOCK_ARRIVAL_TOLERANCE_PS := 5
-CLOCK_ARRIVAL_LOGS = $(foreach corner,ss tt ff,$(HANDOFF_D1_WORK)/clock_latency_$(corner).log)
+CLOCK_ARRIVAL_SIGNOFF_COUNT := 1389
+CLOCK_ARRIVAL_CORNERS := ss tt ff
 define clock_arrival
-	python3 scripts/check_clock_arrival.py --tolerance $(CLOCK_ARRIVAL_TOLERANCE_PS) $(addprefix --ref ,$(CLOCK_ARRIVAL_REF)) \
-	  $(foreach corner,ss tt ff,--log $(corner)=$(1)_$(corner).log)
+	python3 scripts/check_clock_arrival.py --tolerance $(CLOCK_ARRIVAL_TOLERANCE_PS) --signoff-count $(CLOCK_ARRIVAL_SIGNOFF_COUNT) \
+	  $(foreach corner,$(CLOCK_ARRIVAL_CORNERS),--matched $(corner)=$(1)_$(corner).log --log $(corner)=$(2)_$(corner).log)
 endef
 
-clock-arrival-check: $(CLOCK_ARRIVAL_LOGS)
-	$(call clock_arrival,$(HANDOFF_D1_WORK)/clock_latency)
+clock-arrival-check: $(foreach corner,$(CLOCK_ARRIVAL_CORNERS),$(HANDOFF_BASE_WORK)/clock_latency_$(corner).log \
+  $(HANDOFF_D1_WORK)/clock_latency_$(corner).log)
+	$(call clock_arrival,$(HANDOFF_BASE_WORK)/clock_latency,$(HANDOFF_D1_WORK)/clock_latency)
 
-# The checker passes the 1.x base's own logs, and refuses them with the FF
-# mean 8 ps late, the move that would break the chip's port hold.
+# The checker passes the base against itself, and refuses it with the FF
+# mean over every register 8 ps late, the move that would break the chip's
+# port hold, and with the port-register mean alone 6 ps late at SS.
 CLOCK_ARRIVAL_CASES := tests/cases/clock_arrival
+CLOCK_ARRIVAL_BAD := $(BUILD)/clock_arrival_bad
 clock-arrival-check-bad:
-	mkdir -p $(BUILD)/clock_arrival_bad
-	$(call clock_arrival,$(CLOCK_ARRIVAL_CASES)/base) > $(BUILD)/clock_arrival_bad/good.txt
-	mkdir -p $(BUILD)/clock_arrival_bad/late
-	cp $(CLOCK_ARRIVAL_CASES)/base_ss.log $(CLOCK_ARRIVAL_CASES)/base_tt.log $(BUILD)/clock_arrival_bad/late/
-	cp $(CLOCK_ARRIVAL_CASES)/late_ff.log $(BUILD)/clock_arrival_bad/late/base_ff.log
-	! $(call clock_arrival,$(BUILD)/clock_arrival_bad/late/base) > $(BUILD)/clock_arrival_bad/late.txt
-	grep FAIL $(BUILD)/clock_arrival_bad/late.txt
-	grep -q '^FAIL ff core_clk mean arrival 130.6 ps, matched 122.6 ps, +8.0 ps' $(BUILD)/clock_arrival_bad/late.txt
+	rm -rf $(CLOCK_ARRIVAL_BAD) && mkdir -p $(CLOCK_ARRIVAL_BAD)/late $(CLOCK_ARRIVAL_BAD)/port
+	$(call clock_arrival,$(CLOCK_ARRIVAL_CASES)/base,$(CLOCK_ARRIVAL_CASES)/base) > $(CLOCK_ARRIVAL_BAD)/good.txt
+	cp $(CLOCK_ARRIVAL_CASES)/base_*.log $(CLOCK_ARRIVAL_BAD)/late/
+	cp $(CLOCK_ARRIVAL_CASES)/base_*.log $(CLOCK_ARRIVAL_BAD)/port/
+	sed -i 's/^mean core_clk 122.6$$/mean core_clk 130.6/' $(CLOCK_ARRIVAL_BAD)/late/base_ff.log
+	sed -i 's/^port core_clk 199.9 1364$$/port core_clk 205.9 1364/' $(CLOCK_ARRIVAL_BAD)/port/base_ss.log
+	! $(call clock_arrival,$(CLOCK_ARRIVAL_CASES)/base,$(CLOCK_ARRIVAL_BAD)/late/base) > $(CLOCK_ARRIVAL_BAD)/late.txt
+	grep -q '^FAIL ff core_clk mean arrival 130.6 ps, matched 122.6 ps, +8.0 ps' $(CLOCK_ARRIVAL_BAD)/late.txt
+	! $(call clock_arrival,$(CLOCK_ARRIVAL_CASES)/base,$(CLOCK_ARRIVAL_BAD)/port/base) > $(CLOCK_ARRIVAL_BAD)/port.txt
+	grep -q '^FAIL ss core_clk port-register mean 205.9 ps, matched 199.9 ps, +6.0 ps' $(CLOCK_ARRIVAL_BAD)/port.txt
+	grep -q '^PASS ss core_clk mean arrival 204.3 ps' $(CLOCK_ARRIVAL_BAD)/port.txt
+	grep FAIL $(CLOCK_ARRIVAL_BAD)/late.txt $(CLOCK_ARRIVAL_BAD)/port.txt
 
 # Sign-off of D1, and D1's layout at the 1 GHz workload's power, judged for
 # its power and drop alone, each in its own output folder
