@@ -686,11 +686,26 @@ class Model:
 # With sinks only, every node but a source is fed by a neighbour at a higher
 # potential, so its drop from the supply is the least over its neighbours of
 # their drop plus |I| R: a shortest-path search from the sources gives it.
+#
+# An SRAM is no sink at each of its pins, though. The solver hangs the
+# macro's one terminal from the node of every pin (TERMINAL_OHMS each) and
+# draws the macro's current there, so the pins are tied together through the
+# terminal, and a pin over a weak part of the grid is fed from the others and
+# feeds the grid around it (D1's bitmap SRAMs next to the window SRAMs). These
+# ties carry no segment of the current file. The search goes over them as
+# extra resistors (links) after the grid's: a first pass ties the pins of a
+# macro at one voltage, the current each pin hands to the terminal follows
+# from the first pass's currents at the pin's node, and a second pass puts
+# the tie's own drop between the pins.
 
-def solve(network, weight, sources):
+def solve(network, weight, sources, links=()):
     count = len(network.layer)
-    ends = numpy.concatenate((network.node0, network.node1))
-    others = numpy.concatenate((network.node1, network.node0))
+    link_ends = numpy.array([link[:2] for link in links], dtype=numpy.int64).reshape(-1, 2)
+    node0 = numpy.concatenate((network.node0, link_ends[:, 0]))
+    node1 = numpy.concatenate((network.node1, link_ends[:, 1]))
+    weight = numpy.concatenate((weight, numpy.array([link[2] for link in links], dtype=float)))
+    ends = numpy.concatenate((node0, node1))
+    others = numpy.concatenate((node1, node0))
     weights = numpy.concatenate((weight, weight))
     order = numpy.argsort(ends, kind="stable")
     starts = numpy.searchsorted(ends[order], numpy.arange(count + 1)).tolist()
@@ -718,6 +733,41 @@ def solve(network, weight, sources):
     return drop, (starts, neighbours, edges)
 
 
+def sram_pins(model, layout, tech):
+    # The solver nodes that each SRAM's terminal hangs from, one a pin shape
+    pins = {}
+    for name, master, origin, orient in layout.srams:
+        nodes = []
+        for pin_layer, box in tech.macros[master]["pins"]:
+            placed = transform(box, origin, orient, tech.macros[master]["size"])
+            node = model.keeper(pin_layer, (placed[0] + placed[2]) // 2, (placed[1] + placed[3]) // 2)
+            if node not in nodes:
+                nodes.append(node)
+        if nodes:
+            pins[name] = nodes
+    return pins
+
+
+def node_currents(network, drop):
+    # Net current that each node takes from the grid, by the directions of a solution
+    into_node1 = numpy.where(drop[network.node1] >= drop[network.node0], network.current, -network.current)
+    taken = numpy.zeros(len(network.layer))
+    numpy.add.at(taken, network.node1, into_node1)
+    numpy.add.at(taken, network.node0, -into_node1)
+    return taken
+
+
+def pin_ties(pins, taken=None):
+    # Links from the first pin of each SRAM to the others. Through the terminal
+    # a pin's node lies its current times TERMINAL_OHMS below the terminal.
+    links = []
+    for name, nodes in pins.items():
+        for node in nodes[1:]:
+            step = 0.0 if taken is None else abs(taken[nodes[0]] - taken[node]) * TERMINAL_OHMS
+            links.append((nodes[0], node, step))
+    return links
+
+
 # Validation
 #
 # The currents carry four significant digits, so a rebuilt drop can be off by
@@ -741,10 +791,9 @@ def read_watts(path):
         fail(f"{path}: ::so::watts holds a value that is not a number")
 
 
-def check_terminals(model, drop, terminals, layout, tech, settings, watts):
+def check_terminals(model, drop, terminals, pins, settings, watts):
     ground = settings["volts"] if settings["net"] != "VSS" else 0.0
     sign = -1.0 if ground else 1.0
-    srams = {name: (master, origin, orient) for name, master, origin, orient in layout.srams}
     count = len(terminals)
     node_drop = numpy.zeros(count)
     is_sram = numpy.zeros(count, dtype=bool)
@@ -752,12 +801,8 @@ def check_terminals(model, drop, terminals, layout, tech, settings, watts):
     keeper_of = numpy.full(count, -1, dtype=numpy.int64)
     for number, (instance, terminal, layer, x, y, volts) in enumerate(terminals):
         name = instance.replace("\\", "")
-        if name in srams:
-            master, origin, orient = srams[name]
-            keepers = set()
-            for pin_layer, box in tech.macros[master]["pins"]:
-                placed = transform(box, origin, orient, tech.macros[master]["size"])
-                keepers.add(model.keeper(pin_layer, (placed[0] + placed[2]) // 2, (placed[1] + placed[3]) // 2))
+        if name in pins:
+            keepers = pins[name]
             amps = watts.get(name, 0.0) / settings["volts"]
             node_drop[number] = float(numpy.mean([drop[node] for node in keepers])) + amps * TERMINAL_OHMS / len(keepers)
             is_sram[number] = True
@@ -825,6 +870,8 @@ GROUPS = [
 
 
 def group_of(network, edge, kind, shapes):
+    if edge >= len(kind):
+        return "sram"
     a = int(network.node0[edge])
     b = int(network.node1[edge])
     layer_a, layer_b = network.layer[a], network.layer[b]
@@ -869,7 +916,9 @@ def split_path(network, drop, kind, shapes, path):
     vias = {}
     for node, upstream, edge in path:
         split[group_of(network, edge, kind, shapes)] += drop[node] - drop[upstream]
-        if network.layer[node] == network.layer[upstream]:
+        if edge >= len(kind):
+            vias["SRAM tie"] = vias.get("SRAM tie", 0) + 1
+        elif network.layer[node] == network.layer[upstream]:
             length = max(abs(int(network.x[node]) - int(network.x[upstream])),
                          abs(int(network.y[node]) - int(network.y[upstream])))
             lengths[network.layer[node]] = lengths.get(network.layer[node], 0) + length
@@ -937,16 +986,25 @@ def main():
     sources = numpy.nonzero(is_source)[0].tolist()
     if not sources:
         fail("no solver node lies in a source box of the script")
-    drop, adjacency = solve(network, weight, sources)
+    pins = sram_pins(model, layout, tech)
+    drop, adjacency = solve(network, weight, sources, pin_ties(pins))
     unreached = numpy.nonzero(numpy.isinf(drop))[0]
     if len(unreached):
         node = int(unreached[0])
         fail(f"{len(unreached)} nodes are not reached from a source, e.g. {network.layer[node]} "
              f"({network.x[node] / 1000:.3f}, {network.y[node] / 1000:.3f})")
+    drop, adjacency = solve(network, weight, sources, pin_ties(pins, node_currents(network, drop)))
     model_time = time.time()
 
     # Validation against the sign-off's own figures
-    checked = check_terminals(model, drop, terminals, layout, tech, settings, watts)
+    taken = node_currents(network, drop)
+    for name, nodes in pins.items():
+        amps = watts.get(name, 0.0) / settings["volts"]
+        drawn = float(taken[nodes].sum())
+        if abs(drawn - amps) > RELATIVE * (float(numpy.abs(taken[nodes]).sum()) + amps) + 1e-9:
+            fail(f"validation: the pins of SRAM {name} take {drawn * 1e3:.4f} mA from the grid, its power "
+                 f"{amps * 1e3:.4f} mA")
+    checked = check_terminals(model, drop, terminals, pins, settings, watts)
     if checked["failures"]:
         error, (instance, terminal, layer, x, y, volts), rebuilt, bound = max(checked["failures"])
         fail(f"validation: {len(checked['failures'])} terminals disagree with {args.net}.voltage.csv, worst "
@@ -1008,7 +1066,8 @@ def main():
             f"{layer} {length / 1000:.2f} um" for layer, length in
             sorted(lengths.items(), key=lambda item: tech.order.index(item[0])))
             + ", vias " + ", ".join(f"{cut} {count}" for cut, count in
-                                   sorted(vias.items(), key=lambda item: tech.order.index(item[0]))))
+                                   sorted(vias.items(), key=lambda item: tech.order.index(item[0])
+                                          if item[0] in tech.order else len(tech.order))))
     totals = [sum(split.values()) for split, lengths, vias in splits]
     rows = [("Group", "Worst node (mV)", "Share (%)", "Worst cell (mV)", "Share (%)")]
     for key, label in GROUPS:
