@@ -15,6 +15,8 @@ PDN_DB := $(PDN_DIR)/$(TOP)_pdn.odb
 PLACE_DB := $(PLACE_DIR)/$(TOP)_placed.odb
 CTS_DB := $(CTS_DIR)/$(TOP)_cts.odb
 ROUTE_DB := $(ROUTE_DIR)/$(TOP)_routed.odb
+TREE_DIR := $(LAYOUT_DIR)/tree
+TREE_DB := $(TREE_DIR)/$(TOP)_tree.odb
 HOLD_DB := $(HOLD_DIR)/$(TOP)_hold.odb
 FINAL_DB := $(FINAL_DIR)/$(TOP).odb
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
@@ -32,15 +34,21 @@ PDN_SCRIPT ?= flow/2_pdn.tcl
 # Constraints of the stages up to the clock tree, which a derivative may set
 # apart from those of routing and finish
 TREE_SDC ?= $(LAYOUT_SDC)
+# A derivative may resize buffers of its built tree ahead of routing
+# (flow/4_tree_size.tcl, with the instances in its settings). Routing then
+# starts from that stage's database.
+TREE_SIZE ?=
+ROUTE_FROM_DB := $(if $(TREE_SIZE),$(TREE_DB),$(CTS_DB))
 LAYOUT_ENV := FLOW_DIR=$(FLOW_SCRIPTS) FLOW_HOME=$(FLOW_HOME) SDC=$(LAYOUT_SDC)
 
-.PHONY: floorplan pdn place cts route hold finish gds layout-inputs floorplan-check floorplan-check-bad image congestion-image image-routed \
+.PHONY: floorplan pdn place cts tree route hold finish gds layout-inputs floorplan-check floorplan-check-bad image congestion-image image-routed \
   image-grid
 
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
+tree: $(TREE_DB)
 route: $(ROUTE_DB)
 hold: $(HOLD_DB)
 finish: $(FINAL_GDS)
@@ -53,7 +61,8 @@ FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(TREE_SDC) $(FLOW_SETTINGS) flow/1_floorp
 PDN_INPUTS := $(FLOORPLAN_DB) $(FLOW_SETTINGS) $(PDN_SCRIPT)
 PLACE_INPUTS := $(PDN_DB) $(TREE_SDC) $(FLOW_SETTINGS) flow/3_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(PLACE_DB) $(TREE_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/4_cts.tcl flow/scan_order.tcl
-ROUTE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/5_route.tcl
+TREE_INPUTS := $(CTS_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/4_tree_size.tcl
+ROUTE_INPUTS := $(ROUTE_FROM_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/5_route.tcl
 HOLD_INPUTS := $(ROUTE_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/5_hold.tcl
 FINAL_INPUTS := $(HOLD_DB) $(LAYOUT_SDC) $(FLOW_SETTINGS) flow/reports.tcl flow/6_finish.tcl scripts/def_to_gds.py
 
@@ -76,6 +85,9 @@ $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) layout-inputs
 
 $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) layout-inputs
 	$(call stamp,$@,$(CTS_INPUTS))
+
+$(TREE_DIR)/inputs.sha256: $(TREE_INPUTS) layout-inputs
+	$(call stamp,$@,$(TREE_INPUTS))
 
 $(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) layout-inputs
 	$(call stamp,$@,$(ROUTE_INPUTS))
@@ -108,8 +120,12 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	$(call layout_stage,$(CTS_DIR),flow/4_cts.tcl,SDC=$(TREE_SDC) PLACE_DB=$(PLACE_DB))
 	cat $(CTS_DIR)/area.rpt $(CTS_DIR)/vt_share.rpt $(CTS_DIR)/summary_820MHz.rpt $(CTS_DIR)/summary_850MHz.rpt
 
+$(TREE_DB): $(TREE_DIR)/inputs.sha256
+	$(call layout_stage,$(TREE_DIR),flow/4_tree_size.tcl,CTS_DB=$(CTS_DB))
+	grep -E '^(Resized|Branch)' $(TREE_DIR)/4_tree_size.log
+
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
-	$(call layout_stage,$(ROUTE_DIR),flow/5_route.tcl,CTS_DB=$(CTS_DB))
+	$(call layout_stage,$(ROUTE_DIR),flow/5_route.tcl,CTS_DB=$(ROUTE_FROM_DB))
 	cat $(ROUTE_DIR)/area.rpt $(ROUTE_DIR)/vt_share.rpt $(ROUTE_DIR)/summary_820MHz.rpt $(ROUTE_DIR)/summary_850MHz.rpt
 	echo "Router markers: $$(grep -c '^violation type' $(ROUTE_DIR)/drc.rpt || true)"
 
