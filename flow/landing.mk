@@ -39,8 +39,8 @@ define landing_rule
 ir-landing-$(call landing_name,$(1),$(2)):
 	$$(SIGNOFF) run signoff/landing/$(call landing_name,$(1),$(2)).toml --only ir -j $(LANDING_JOBS) \
 	  --out $(LANDING_OUT)/$(call landing_name,$(1),$(2)) > $(LANDING_OUT)/$(call landing_name,$(1),$(2)).log 2>&1; \
-	  status=$$$$?; tail -n 3 $(LANDING_OUT)/$(call landing_name,$(1),$(2)).log; \
-	  test $$$$status -eq 0 || { test $$$$status -eq 1 && tail -n 1 $(LANDING_OUT)/$(call landing_name,$(1),$(2)).log \
+	  status=$$?; tail -n 3 $(LANDING_OUT)/$(call landing_name,$(1),$(2)).log; \
+	  test $$status -eq 0 || { test $$status -eq 1 && tail -n 1 $(LANDING_OUT)/$(call landing_name,$(1),$(2)).log \
 	    | grep -q '^SIGNOFF FAIL .* failed: ir; not run'; }
 endef
 $(foreach rev,$(LANDING_REVISIONS),$(foreach pitch,$(LANDING_PITCHES),$(eval $(call landing_rule,$(rev),$(pitch)))))
@@ -116,17 +116,24 @@ power-tables-bad:
 # can't take a second set of sources, so that configuration joins D1's layout
 # part with the 1.x limits, whose bar of 2.5% per rail the figure is read
 # against only for the table; the integration notes give the figure itself.
-D1_LAND86 := $(TOP)_d1_land86
 D1_DEF := $(BUILD)/$(TOP)_d1/final/$(TOP).def
+# $(1): configuration name, $(2): D1's layout part for the workload
+D1_LANDINGS := $(TOP)_d1_land86:$(TOP)_d1_layout $(TOP)_d1_1ghz_land86:$(TOP)_d1_1ghz_layout
 .PHONY: landing-config-d1 ir-landing-d1
 landing-config-d1: scripts/landing_sources.py
-	python3 scripts/landing_sources.py --def $(D1_DEF) --pitch 86.4 --length $(LANDING_LENGTH) \
-	  --include signoff/$(TOP).limits.toml --include signoff/$(TOP)_d1_layout.toml --target landing-config-d1 \
-	  --out signoff/landing/$(D1_LAND86).toml
+	$(foreach pair,$(D1_LANDINGS),python3 scripts/landing_sources.py --def $(D1_DEF) --pitch 86.4 --length $(LANDING_LENGTH) \
+	  --include signoff/$(TOP).limits.toml --include signoff/$(word 2,$(subst :, ,$(pair))).toml --target landing-config-d1 \
+	  --out signoff/landing/$(word 1,$(subst :, ,$(pair))).toml &&) true
 
+# Each run fails only where the drop is over the 1.x bar; any other failure stops the target.
 ir-landing-d1:
 	mkdir -p $(LANDING_OUT)
-	$(SIGNOFF) run signoff/landing/$(D1_LAND86).toml --only ir -j $(LANDING_JOBS) --out $(LANDING_OUT)/$(D1_LAND86) \
-	  > $(LANDING_OUT)/$(D1_LAND86).log 2>&1; status=$$?; tail -n 3 $(LANDING_OUT)/$(D1_LAND86).log; \
-	  test $$status -eq 0 || { test $$status -eq 1 && tail -n 1 $(LANDING_OUT)/$(D1_LAND86).log \
+	$(foreach pair,$(D1_LANDINGS),$(call ir_landing_d1,$(word 1,$(subst :, ,$(pair)))))
+
+define ir_landing_d1
+	$(SIGNOFF) run signoff/landing/$(1).toml --only ir -j $(LANDING_JOBS) --out $(LANDING_OUT)/$(1) \
+	  > $(LANDING_OUT)/$(1).log 2>&1; status=$$?; tail -n 3 $(LANDING_OUT)/$(1).log; \
+	  test $$status -eq 0 || { test $$status -eq 1 && tail -n 1 $(LANDING_OUT)/$(1).log \
 	    | grep -q '^SIGNOFF FAIL .* failed: ir; not run'; }
+
+endef
