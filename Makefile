@@ -25,6 +25,7 @@ ifeq ($(DERIVATIVE),d1)
 LAYOUT_DIR := $(BUILD)/$(TOP)_d1
 LAYOUT_SDC := constraints/$(TOP)_func_eco.sdc
 TREE_SDC := constraints/$(TOP)_func.sdc
+TREE_SIZE := 1
 FLOW_SCRIPTS := flow/d1
 PDN_SCRIPT := flow/d1/2_pdn.tcl
 FLOW_SETTINGS := flow/settings.tcl $(filter-out $(PDN_SCRIPT),$(sort $(wildcard flow/d1/*.tcl)))

@@ -15,3 +15,10 @@ set grid_m8_width 2.0
 set sram_m5_pitch 1.08
 set sram_m6_pitch 1.35
 set sram_m7_pitch 2.7
+
+# Clock tree
+# The tree is 1.x's, but on D1's grid its trunk carries more capacitance
+# (the SRAM straps push it off bank 2's bitmap SRAM into the bank channel,
+# under the denser M8), so the whole tree arrives late. The trunk's second
+# buffer drives every register, so its SLVT twin moves all of them alike.
+set tree_size_cells {clkbuf_1_0__f_core_clk BUFx16f_ASAP7_75t_SL}
