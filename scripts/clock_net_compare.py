@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--macro-size", action="append", default=[], metavar="MASTER=W,H",
                         help="SRAM outline in um")
     parser.add_argument("--top", type=int, default=15)
+    parser.add_argument("--branch-level", type=int, default=3, help="tree level whose nets are the branches")
     args = parser.parse_args()
 
     sizes = {}
@@ -182,6 +183,17 @@ def main():
         print(f"{k}\t{count}\t{cumulative:+.2f}\t{step:+.2f}")
     leaf = statistics.mean(t - p for t, p in zip(total, previous))
     print(f"leaf wire\t\t{statistics.mean(total):+.2f}\t{leaf:+.2f}")
+    print(f"\nMean register arrival by branch (the nets of level {args.branch_level}), ps")
+    print("branch\tregisters\tbase\tother\tshift")
+    by_branch = collections.defaultdict(list)
+    for index, (name, pin) in enumerate(sinks):
+        path = chain(name)
+        if len(path) > args.branch_level:
+            by_branch[base[path[args.branch_level]]["driver"].rsplit("/", 1)[0]].append(index)
+    for branch, members in sorted(by_branch.items()):
+        before = statistics.mean(float(base[sinks[i][0]]["loads"][sinks[i][1]]) for i in members)
+        after = statistics.mean(float(other[sinks[i][0]]["loads"][sinks[i][1]]) for i in members)
+        print(f"{branch}\t{len(members)}\t{before:.1f}\t{after:.1f}\t{after - before:+.1f}")
     leaf_driver_in = statistics.mean(
         float(other[name]["in"]) - float(base[name]["in"]) for name, pin in sinks)
     print(f"\nupper levels (to the input of each register's leaf driver): {leaf_driver_in:+.2f} ps")
