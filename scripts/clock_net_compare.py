@@ -5,7 +5,8 @@ changes along the tree.
 
 Each table is scripts/clock_net_table.tcl's output for one layout at one
 corner; the DEFs are the finished layouts. Both layouts must hold the same
-clock nets with the same drivers, or the script stops."""
+clock nets with the same drivers, or the script stops. A driver may have
+another master, and is listed."""
 import argparse
 import collections
 import re
@@ -113,10 +114,12 @@ def main():
         fail(f"corners differ: {corner_base} and {corner_other}")
     if set(base) != set(other):
         fail(f"clock nets differ: {len(set(base) ^ set(other))} not in both")
+    resized = []
     for name in base:
-        if (base[name]["driver"], base[name]["master"]) != (other[name]["driver"], other[name]["master"]):
-            fail(f"{name}: driver {base[name]['driver']} {base[name]['master']} against "
-                 f"{other[name]['driver']} {other[name]['master']}")
+        if base[name]["driver"] != other[name]["driver"]:
+            fail(f"{name}: driver {base[name]['driver']} against {other[name]['driver']}")
+        if base[name]["master"] != other[name]["master"]:
+            resized.append(f"{base[name]['driver']}: {base[name]['master']} -> {other[name]['master']}")
         if set(base[name]["loads"]) != set(other[name]["loads"]):
             fail(f"{name}: loads differ")
 
@@ -157,6 +160,8 @@ def main():
         return float(other[name][key]) - float(base[name][key])
 
     print(f"corner {corner_base}: {len(core)} core_clk nets, {len(sinks)} registers")
+    for line in resized:
+        print(f"resized {line}")
     mean_base = statistics.mean(float(base[n]["loads"][p]) for n, p in sinks)
     mean_other = statistics.mean(float(other[n]["loads"][p]) for n, p in sinks)
     print(f"mean register arrival: {mean_base:.1f} -> {mean_other:.1f} ps ({mean_other - mean_base:+.1f})")
