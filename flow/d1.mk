@@ -66,10 +66,10 @@ d1-checks:
 	$(SUBMAKE) --no-print-directory -k clock-arrival-check || status=1; \
 	exit $$status
 
-# Setup at 1 GHz after the clock tree and on the routed wires, for 1.x
-# (make census-1ghz) or D1 (DERIVATIVE=d1): does D1's grid take the margin of
-# bank 1's SRAM reads?
-CENSUS_1GHZ_OUT = $(CTS_DIR)/census_1ghz
+# Setup at 1 GHz after the clock tree (and its sizing, where a derivative
+# has one) and on the routed wires, for 1.x (make census-1ghz) or D1
+# (DERIVATIVE=d1): does D1's grid take the margin of bank 1's SRAM reads?
+CENSUS_1GHZ_OUT = $(dir $(ROUTE_FROM_DB))census_1ghz
 CENSUS_1GHZ_ROUTED_OUT = $(HOLD_DIR)/census_1ghz
 # $(1): database, $(2): parasitics or nothing, $(3): output folder
 define census_1ghz
@@ -80,8 +80,8 @@ define census_1ghz
 	cat $(3)/census.tsv.summary
 endef
 .PHONY: census-1ghz
-census-1ghz: $(CTS_DB) $(HOLD_DB)
-	$(call census_1ghz,$(CTS_DB),,$(CENSUS_1GHZ_OUT))
+census-1ghz: $(ROUTE_FROM_DB) $(HOLD_DB)
+	$(call census_1ghz,$(ROUTE_FROM_DB),,$(CENSUS_1GHZ_OUT))
 	$(call census_1ghz,$(HOLD_DB),$(HOLD_DIR)/$(TOP).spef,$(CENSUS_1GHZ_ROUTED_OUT))
 
 # D1's scan chains as a hand-off view, traced from its routed netlist by the
