@@ -96,3 +96,24 @@ handoff-d1-chains:
 	mkdir -p $(D1_HANDOFF_DIR) $(D1_HANDOFF_WORK)
 	python3 scripts/scan_chain_table.py $(D1_CHAINS) --compare $(BASE_CHAINS) -o $(D1_HANDOFF_WORK)/scan_chains.rst
 	cp $(D1_CHAINS) $(D1_HANDOFF_DIR)/$(TOP)_scan_chains.json
+
+# D1's clock tree against the base's, net by net, at SS and FF: capacitance,
+# routed length by layer, and the arrival shift by tree level and by branch
+CLOCK_NETS_OUT := $(BUILD)/clock_nets
+CLOCK_NETS_LEFS := $(foreach macro,fakeram_256x64 fakeram7_64x28 fakeram7_64x256,$(ASAP7)/lef/$(macro).lef)
+.PHONY: clock-nets-d1
+# $(1): revision label, $(2): handoff folder, $(3): final folder, $(4): corner
+define clock_net_table
+	FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) THREADS=4 FINAL_DB=$(abspath $(3))/$(TOP).odb CORNER=$(4) SDC=constraints/$(TOP)_func.sdc \
+	  SPEF=$(2)/$(TOP).spef OUT=$(CLOCK_NETS_OUT)/$(1)_$(4).tsv $(PNR) scripts/clock_net_table.tcl > $(CLOCK_NETS_OUT)/$(1)_$(4).log 2>&1 \
+	  || { tail -n 20 $(CLOCK_NETS_OUT)/$(1)_$(4).log; exit 1; }
+
+endef
+clock-nets-d1: $(HANDOFF_BASE_DIR)/$(TOP).spef $(HANDOFF_D1_DIR)/$(TOP).spef
+	mkdir -p $(CLOCK_NETS_OUT)
+	$(foreach corner,ss ff,$(call clock_net_table,base,$(HANDOFF_BASE_DIR),$(BUILD_TOP)/final,$(corner)) \
+	  $(call clock_net_table,d1,$(HANDOFF_D1_DIR),$(BUILD)/$(TOP)_d1/final,$(corner)))
+	$(foreach corner,ss ff,python3 scripts/clock_net_compare.py --base $(CLOCK_NETS_OUT)/base_$(corner).tsv $(BUILD_TOP)/final/$(TOP).def \
+	  --other $(CLOCK_NETS_OUT)/d1_$(corner).tsv $(BUILD)/$(TOP)_d1/final/$(TOP).def $(addprefix --lef ,$(CLOCK_NETS_LEFS)) \
+	  > $(CLOCK_NETS_OUT)/compare_$(corner).txt &&) true
+	head -n 30 $(CLOCK_NETS_OUT)/compare_ss.txt

@@ -97,17 +97,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", nargs=2, required=True, metavar=("TABLE", "DEF"))
     parser.add_argument("--other", nargs=2, required=True, metavar=("TABLE", "DEF"))
-    parser.add_argument("--macro-size", action="append", default=[], metavar="MASTER=W,H",
-                        help="SRAM outline in um")
+    parser.add_argument("--lef", action="append", default=[], help="LEF with the SRAMs' outlines")
     parser.add_argument("--top", type=int, default=15)
     parser.add_argument("--branch-level", type=int, default=3, help="tree level whose nets are the branches")
     args = parser.parse_args()
 
     sizes = {}
-    for value in args.macro_size:
-        master, _, size = value.partition("=")
-        width, height = (float(v) for v in size.split(","))
-        sizes[master] = (width, height)
+    for path in args.lef:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            fail(str(error))
+        for master, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE (\S+) BY (\S+) ;", text, re.M | re.S):
+            sizes[master] = (float(width), float(height))
     corner_base, base = read_table(args.base[0])
     corner_other, other = read_table(args.other[0])
     if corner_base != corner_other:
@@ -212,7 +214,7 @@ def main():
     boxes = []
     for name, master, x, y in macros:
         if master not in sizes:
-            fail(f"no --macro-size for {master}")
+            fail(f"no LEF gives the size of {master}")
         width, height = sizes[master]
         boxes.append((x, y, x + round(width * units), y + round(height * units)))
 
