@@ -38,19 +38,19 @@ bosham_bas_d1,bench_ba_cycles_per_word,1
 bosham_bas_d1,bench_ba_latency_contention_cycles,108
 bosham_bas_d1,bench_ba_latency_cycles,18
 bosham_bas_d1,bench_bank_update_cycles,3
-bosham_bas_d1,cell_area_um2,8705.86
+bosham_bas_d1,cell_area_um2,8703.25
 bosham_bas_d1,core_area_um2,30929.9
 bosham_bas_d1,die_area_um2,32477.5
 bosham_bas_d1,excepted_endpoints,336
 bosham_bas_d1,exceptions,10
-bosham_bas_d1,hold_slack_ns,0.010324
+bosham_bas_d1,hold_slack_ns,0.010327
 bosham_bas_d1,max_delays_ns,11.1765
 bosham_bas_d1,period_ns,1.1765
-bosham_bas_d1,power_mw,56.605
-bosham_bas_d1,setup_slack_ns,0.096131
+bosham_bas_d1,power_mw,56.6027
+bosham_bas_d1,setup_slack_ns,0.096828
 bosham_bas_d1,synth_cells,50779
 bosham_bas_d1,timed_endpoints,47846
-bosham_bas_d1,wire_length_um,417426
+bosham_bas_d1,wire_length_um,417310
 bosham_bas_eco,bench_ba_cycles_per_word,1
 bosham_bas_eco,bench_ba_latency_contention_cycles,108
 bosham_bas_eco,bench_ba_latency_cycles,18
