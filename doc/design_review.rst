@@ -6,7 +6,9 @@ it and who worked concrete cases through it. A second reading of the plan
 added four more cases (S1 to S4), and the message model one more (M1). A
 reading of the integration notes' IR figures after release 1.1 added P1 and
 P2. The plan for derivative D1, a second hard macro with a new power grid,
-was read in the same way, and its rows D1 to D8 have a table of their own.
+was read in the same way, and its rows D1 to D8 have a table of their own,
+as do the rows A1 to A5 of the plan for release 2.1, which matches D1's
+clock arrival to 1.x's.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``tb/bosham_bas_tb.sv``);
@@ -233,12 +235,14 @@ revision. The plan was rewritten with the fixes below.
      - serious
      - D1 is placed and its tree built under the base's constraints, which
        gives it the 1.x tree, and a project check holds its mean arrival
-       within 5 ps of 1.x's at each corner. The grid's extra capacitance on
-       the clock wires leaves D1 7.6 / 5.3 /
-       4.1 ps late at SS / TT / FF, so it misses at SS and TT:
-       the integration notes give D1's figures and ask for the neighbours to
-       be re-matched, and the miss is listed.
-     - ``make clock-arrival-check`` on D1's finished database (run 12, and
+       within 5 ps of 1.x's at each corner, over every register and over
+       the port registers. In release 2.0 the grid's extra capacitance on
+       the trunk left D1 7.6 / 5.3 / 4.1 ps late and the miss was listed.
+       From release 2.1 the trunk's second buffer is the SLVT cell, and D1
+       is within 0.6 / 1.2 / 1.8 ps (every register) and 0.6 / 1.3 / 2.0 ps
+       (port registers) at SS / TT / FF, so the integration notes no longer
+       ask for re-matching.
+     - ``make clock-arrival-check`` on D1's finished database (run 14, and
        in the release run). ``make clock-arrival-check-bad`` in CI.
    * - D4
      - The plan judged the grid at 850 MHz alone. At the landed ratio of
@@ -294,3 +298,81 @@ revision. The plan was rewritten with the fixes below.
        chain by chain.
      - Scan check of D1 in its sign-off, ``make scan-sim-d1``, and the chain
        table of ``make handoff-d1-chains`` (run 12).
+
+Release 2.1 plan
+----------------
+
+Release 2.0 left D1's mean ``core_clk`` arrival 7.6 / 5.3 ps later than
+1.x's at SS / TT. The plan for release 2.1 measures the cause and then
+tries three levers: M8 density only where the drop needs it, the clock
+wires' layers and spacing, and sizing of D1's upper tree levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - D1 has little drop margin: 1.11% at 850 MHz and 1.2557% / 1.2319%
+       at the 1 GHz workload, and 1.6 um M8 signed off at 1.21%. The
+       estimate reads about 0.4% under sign-off on D1 and puts most of the
+       drop in M8 and M9, so an M8 removal judged by the estimate can pass
+       it and fail sign-off. The plan set no bound on the 1 GHz drop.
+     - serious
+     - The rows under the landing stay 2 um wide, every M8 removal is judged
+       by sign-off's power and drop at both workloads, and the 1 GHz drop
+       may be no worse than 2.0's. Both M8 candidates failed that bound
+       (1.2700% and 1.2560% on VDD), so D1's grid is unchanged.
+     - ``signoff run ... --only power,ir`` of each M8 candidate at 850 MHz
+       and at the 1 GHz workload, and of D1 at both workloads at 43.2 and
+       86.4 um (run 14).
+   * - A2
+     - The trial "D1's SRAM grid with 1.x's M8" leaves the north 64x28
+       SRAMs (y 146 to 152 um) with no M8 row above them, and the SRAM grid
+       connects up only at M8, so the trial fails ``check_power_grid`` or
+       measures nothing at the worst points.
+     - serious
+     - The trial keeps D1's M8 rows over the SRAM footprints and 1.x's M8
+       elsewhere, each piece stretched to the nearest M9 strap of its net.
+       The first version without the stretch left bank 0's window SRAM off
+       VSS, as the finding said. Both trials pass ``check_power_grid``.
+     - The two split trials, with arrival and drop (run 14).
+   * - A3
+     - The root is already BUFx16f, the largest of the tree's list, and the
+       upper levels drive unequal branches, so sizing them moves branches by
+       different amounts. After hold repair that skew change reaches hold
+       (+10.3 ps at FF) and port skew unrepaired.
+     - serious
+     - Only the trunk's second buffer changes, to its SLVT flavour. It is
+       on the single chain above all five branches, so every branch moves
+       alike (within 0.4 ps at SS and 0.5 ps at FF). The sizing stage runs
+       before routing, so both hold repairs come after it.
+     - Hold and port skew in D1's sign-off after the stage, and the branch
+       table (run 14).
+   * - A4
+     - 1.x's port-register means (207.6 / 156.3 / 128.2 ps) are sign-off's
+       report figures. A check reading the project's logs for D1 compares
+       two methods, and at FF (5.1 ps against 5) a 0.1 ps difference
+       between the register sets decides it.
+     - serious
+     - The clock latency script computes the port-register mean itself, on
+       the 1.x base and on D1, and the check compares those two. It prints
+       the count (1,364) beside sign-off's 1,389.
+     - ``make clock-arrival-check`` (run 14 and the release run), and its
+       bad cases in CI.
+   * - A5
+     - Choosing the clock wires by capacitance fails: clocks allowed on M5
+       arrived later (215.0 ps against 211.9 ps). Extra spacing in the bank
+       channels takes tracks where D1 already has 13.2% fewer M6 and 10.8%
+       fewer M7 resources, and where bank 1's window-SRAM read is at
+       -10.8 ps in the 1 GHz census.
+     - serious
+     - The trunk with twice its spacing was judged by its extracted arrival
+       at SS and FF (0.5 ps earlier at SS, 0.1 ps later at FF) and not taken. D1's
+       routing settings and resources are unchanged, and the routed 1 GHz
+       census was run again.
+     - Global-route figures and the 1 GHz census (run 14).

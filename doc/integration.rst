@@ -584,12 +584,13 @@ figures too are upper bounds on the SRAM side.
 Clock arrival
 ~~~~~~~~~~~~~
 
-D1 has the 1.x clock tree, but its grid adds capacitance to the clock
-wires, and its mean ``core_clk`` arrival at the registers is later. The MAC
-neighbours of a chip that uses D1 must be matched to D1's figures, not to
-1.x's:
+The MAC neighbours of a chip that uses D1 stay matched to 1.x's figures.
+D1 has the 1.x clock tree with one buffer in its SLVT flavour, the trunk's
+second buffer, which makes up for the capacitance that D1's grid adds to
+the trunk (*Bosham-BAS specification*, section Derivative D1). Its
+``core_clk`` arrival is within 2 ps of 1.x's mean at every corner:
 
-.. list-table:: Clock insertion delay of ``core_clk`` in ps, earliest / mean / latest (run 12)
+.. list-table:: Clock insertion delay of ``core_clk`` in ps, earliest / mean / latest
    :header-rows: 1
 
    * - Layout
@@ -600,16 +601,35 @@ neighbours of a chip that uses D1 must be matched to D1's figures, not to
      - 176.7 / 204.3 / 251.1
      - 130.0 / 151.4 / 185.4
      - 103.5 / 122.6 / 151.1
-   * - D1
-     - 183.8 / 211.9 / 259.1
-     - 134.6 / 156.7 / 190.8
-     - 106.9 / 126.7 / 154.8
+   * - D1 (run 14)
+     - 177.1 / 204.9 / 250.9
+     - 130.9 / 152.6 / 185.8
+     - 105.0 / 124.4 / 151.5
 
-The project's check allows 5 ps between D1's mean and 1.x's at each
-corner. D1 is 7.6 ps later at SS, 5.3 ps at TT and 4.1 ps at FF, so it
-holds only at FF, the corner of port hold. Averaged over the 1,389 port
-registers alone, as sign-off's clock check does, D1 is 7.1, 5.9 and 5.1 ps
-later. ``reg_clk`` has the 1.x tree too (77.0 / 84.5 / 92.4 ps at SS).
+The project's check (``make clock-arrival-check``) holds D1 within 5 ps of
+the 1.x base at each corner by two means, both from the same script on
+both databases: over every register, and over the 1,364 registers at the
+ports, which the port budgets concern. Sign-off's clock check finds 1,389
+port registers by a rule of its own.
+
+.. list-table:: D1's mean ``core_clk`` arrival against 1.x's, ps (run 14)
+   :header-rows: 1
+
+   * - Corner
+     - Every register
+     - Port registers
+   * - SS
+     - +0.6
+     - +0.6
+   * - TT
+     - +1.2
+     - +1.3
+   * - FF
+     - +1.8
+     - +2.0
+
+So the neighbours need no re-matching. ``reg_clk`` has the 1.x tree
+(76.4 / 84.0 / 91.8 ps at SS).
 
 Scan chains
 ~~~~~~~~~~~

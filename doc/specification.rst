@@ -532,10 +532,14 @@ We chose the pitches with the flow's drop estimate on the placed database
 SRAM power added to what the views charge. The estimate only compares grids
 on one placement, and it reads lower than sign-off, by more once the grid
 is strong (1.96% against 2.26% on VDD for 1.x, 0.77% against 1.21% for the
-second candidate below). Part of the gap is that it prices M8 and M9 by the
-extraction rules (0.34 and 0.36 ohm a square) where sign-off takes 0.40,
-which moved the second candidate from 0.77% to 0.83%. We did not trace the
-rest, so the estimate ranks candidates and sign-off gives the figure:
+second candidate below). Most of the gap is where the SRAM current enters
+the grid: the estimate draws it along the whole M4 pins, and sign-off at
+each pin's centre node, through the pin. The rest is mostly that the
+estimate prices M8 and M9 by the extraction rules (0.34 and 0.36 ohm a
+square) where sign-off takes 0.40. About 1.2 mV on VDD is left untraced
+(run 14). The gap varies from grid to grid (sign-off over estimate from
+1.32 to 1.71), so the estimate ranks candidates only roughly, and
+sign-off gives the figure:
 
 .. list-table:: Estimated drop at the worst SRAM terminal, VDD / VSS (run 12)
    :header-rows: 1
@@ -572,7 +576,15 @@ With M8 and M9 taken as ideal, the estimate of the second candidate fell
 from 0.77% to 0.28%, so most of what is left lies in M8 and M9 between the
 SRAMs and the landing points. M9 is frozen with the pins, and M8 was at its
 widest, so D1 stops there. The finer M5 over the SRAMs would have gained
-0.06% for more M5 over the macros, and it was not taken.
+0.06% by the estimate for more M5 over the macros, and it was not taken.
+Re-solved with sign-off's drop model on the placed layouts, that choice
+ranks the other way by 0.03% (run 14); D1 with it was not built.
+
+Sign-off's own drop split by layer at D1's worst points (``make
+ir-layers``, run 14) puts 2.6 of the 7.8 mV on VDD in bank 1's window
+SRAM's M4 pins, 2.1 in M5 over it and 1.4 in M8, and on VSS 2.5 of
+7.6 mV in M9 and 1.5 in M8 between bank 0's window SRAM and the landing.
+In 1.x the largest part was M7 (4.7 of 15.8 mV on VDD).
 
 IR share
 ~~~~~~~~
@@ -599,12 +611,14 @@ census at 1000 ps (``make census-1ghz DERIVATIVE=d1`` beside
 which limit the 1.x 1 GHz grade (+13.6 ps at sign-off after its ECO,
 run 08). At the 1 GHz workload's power (63.0 mW against the 850 MHz
 workload's 56.6 mW) D1 drops 1.2557% on VDD, just over the 1.25%, and
-1.23% on VSS, so a 1 GHz grade of D1 would need a little more grid or a
-finer landing. The census found the grid's cost on bank 1's window read to
-be 1.4 ps on the routed wires (-9.4 ps in the 1.x base, -10.8 ps in D1,
-both before any 1 GHz ECO).
+1.23% on VSS (runs 12 and 14), so a 1 GHz grade of D1 would need a little
+more grid or a finer landing. The same figure is why D1's grid keeps its
+M8 rows over the clock trunk (section Placement and clock tree). The
+census found the grid's cost on bank 1's window read to be 0.8 ps on the
+routed wires (-9.4 ps in the 1.x base, -10.2 ps in D1, both before any
+1 GHz ECO, run 14).
 
-.. list-table:: D1's static drop at the landing, in percent of 0.7 V (run 12)
+.. list-table:: D1's static drop at the landing, in percent of 0.7 V (run 14)
    :header-rows: 1
 
    * - Power
@@ -633,35 +647,91 @@ setup. Two trials that placed and built the tree at 850 MHz came out 10.9
 and 24.2 ps later at SS once routed, against 7.6 ps for the 1.x tree on
 D1's grid (run 12).
 
-The grid still moves the arrival. The denser M8 above the M7 clock wires
-and the straps beside the M6 and M7 wires over the SRAMs add capacitance,
-and the same tree arrives later once routed. ``make clock-arrival-check``
-reads the clock latency of D1's finished database, one corner a session
-with its extracted parasitics, and fails unless D1's mean lies within 5 ps
-of the 1.x figure at every corner. ``make clock-arrival-check-bad`` (in CI)
-checks that it passes the 1.x base's logs and refuses them with the FF mean
-8 ps late. D1 misses at SS and TT, so the integration notes give its
-figures and ask for the neighbours to be re-matched:
+The grid still moves the arrival, and D1's tree is 1.x's with one buffer
+changed to make up for it. On D1's grid the same tree arrived 7.6 / 5.3 /
+4.1 ps later at SS / TT / FF (run 12), and almost all of that lay in the
+top of the tree (run 14). The trunk runs 112 um from its root buffer at
+the south edge to its second buffer in the middle of the block. In 1.x it
+crosses bank 2's bitmap SRAM on M7. In D1 the SRAM's M6 and M7 straps fill
+that footprint, so the trunk goes up the bank channel instead, among the
+channel's signals and under the M8 rows at 7.2 um, and its capacitance
+rises from 20.2 to 26.8 fF. The second and third levels, in the logic band,
+gain 5.6 fF under the same M8. Measured on the routed layouts, the three
+top levels carry 6.9 of the 7.6 ps at SS and 3.9 of the 4.2 ps at FF, and
+the leaf nets 0.1 ps.
 
-.. list-table:: Mean arrival of ``core_clk`` at the registers, in ps
+.. list-table:: What answers the late arrival (SS / FF, ps, run 14)
+   :header-rows: 1
+
+   * - Change
+     - Share of D1's arrival answered
+     - Taken
+   * - 1.x's M8 pitch outside the SRAM footprints (split trial)
+     - 3.7 / 2.0
+     - no, trial only
+   * - 1.x's SRAM grid, D1's M8 (split trial)
+     - 3.4 / 1.8
+     - no, trial only
+   * - 1.x's M8 pitch across the logic band and the south channel
+     - 3.5 / 1.8
+     - no: +0.014% on VDD at 1 GHz
+   * - The same over the south half of the band only
+     - 2.5 / 1.3
+     - no: +0.0003% at 1 GHz
+   * - Twice the spacing on the trunk
+     - 0.5 / -0.1
+     - no
+   * - SLVT flavour of the trunk's second buffer
+     - 7.0 / 2.3
+     - yes
+
+The M8 changes answer the grid's part of the delay at its place, but each
+raised the drop at the 1 GHz workload's power, where D1 has no margin, so
+the grid stays as above. The trunk's second buffer, ``clkbuf_1_0__f_core_clk``,
+drives the five branch buffers and through them every register and the
+SRAM clock buffers, and nothing else drives them. A faster buffer there
+therefore moves every register alike, which a change lower in the tree
+would not, and it answers the trunk's extra load directly. The tree's
+buffers stop at BUFx16f, and BUFx24 is slower into this load, so the buffer
+is BUFx16f_ASAP7_75t_SL, the SLVT cell with the same footprint and pins.
+SLVT speeds it more at SS than at FF, which leaves D1 within 2 ps of 1.x at
+every corner. A flow stage of its own (``flow/4_tree_size.tcl``) makes the
+change between the clock tree and routing, so the routing repairs and the
+hold repair on the extracted wires work on the changed tree.
+
+``make clock-arrival-check`` reads the clock latency of the finished 1.x
+base and D1 databases, one corner a session with their extracted
+parasitics, and fails unless D1's mean lies within 5 ps of 1.x's at every
+corner, both over every register and over the registers at the ports. A
+port register is one that a path from an input port ends at, or whose
+output reaches an output port, with the clock and scan ports left out.
+``make clock-arrival-check-bad`` (in CI) checks that it passes the base
+against itself and refuses a copy with the FF mean 8 ps late and one with
+the SS port-register mean 6 ps late.
+
+.. list-table:: Mean arrival of ``core_clk``, every register / port registers, ps
    :header-rows: 1
 
    * - Corner
      - 1.x (run 06)
-     - D1 (run 12)
+     - D1, 2.0 (run 12)
+     - D1, 2.1 (run 14)
      - D1 - 1.x
    * - SS
-     - 204.3
-     - 211.9
-     - +7.6
+     - 204.3 / 199.9
+     - 211.9 / 207.4
+     - 204.9 / 200.5
+     - +0.6 / +0.6
    * - TT
-     - 151.4
-     - 156.7
-     - +5.3
+     - 151.4 / 148.4
+     - 156.7 / 153.7
+     - 152.6 / 149.7
+     - +1.2 / +1.3
    * - FF
-     - 122.6
-     - 126.7
-     - +4.1
+     - 122.6 / 120.2
+     - 126.7 / 124.5
+     - 124.4 / 122.2
+     - +1.8 / +2.0
 
 Building D1
 ~~~~~~~~~~~
@@ -670,8 +740,9 @@ Any layout target builds D1 when ``DERIVATIVE=d1`` is given
 (``make finish DERIVATIVE=d1``, or the short form ``make finish-d1``). D1
 builds into ``build/bosham_bas_d1`` from the shared synthesized netlist.
 The variable selects D1's settings overlay ``flow/d1/settings.tcl``, which
-reads the shared settings and sets D1's pitches, its grid script
-``flow/d1/2_pdn.tcl``, and the constraints of its stages. Every other stage
+reads the shared settings and sets D1's pitches and the tree buffer to
+resize, its grid script ``flow/d1/2_pdn.tcl``, the tree sizing stage
+between clock tree and routing, and the constraints of its stages. Every other stage
 runs the shared script. D1's files are inputs of the stage stamps, and every
 stamp also carries the name ``d1``, so a D1 build after a 1.x build in the
 same checkout never takes a 1.x stage as up to date. Apart from the
@@ -684,7 +755,7 @@ with its scan chains. D1 is signed off with ``make signoff-run-d1``, and
 ``make d1-checks`` runs the project's checks on it (limits, scan shift,
 floorplan, equivalence of the routed netlist and clock arrival). D1 meets
 the targets above for the 850 MHz revision on its own layout. Hold repair
-adds 2,504 buffers, against 2,440 in the 1.x base (run 12).
+adds 2,480 buffers, against 2,440 in the 1.x base (run 14).
 
 Scan chains
 ~~~~~~~~~~~
