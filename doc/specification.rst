@@ -642,8 +642,8 @@ so D1's placed and clock-tree databases carry 1.x's cells and nets unchanged
 (run 12). D1 therefore has the 1.x placement, scan chains and tree. From
 global routing on, its stages read the 850 MHz constraints and repair to
 them. The 1.x base met 850 MHz after the same tree, with its timing ECO
-changing no cell (run 07), and D1 signs off at 850 MHz with +96.1 ps of
-setup. Two trials that placed and built the tree at 850 MHz came out 10.9
+changing no cell (run 07), and D1 signs off at 850 MHz with +96.8 ps of
+setup (run 14). Two trials that placed and built the tree at 850 MHz came out 10.9
 and 24.2 ps later at SS once routed, against 7.6 ps for the 1.x tree on
 D1's grid (run 12).
 
