@@ -558,19 +558,20 @@ points. Every figure is in percent of 0.7 V:
      - VDD
      - 63.0 mW
      - 1.26% (1.2557%, over)
-     - not run
+     - 1.74%
      - 1.24%
    * - 1 GHz, for reference
      - VSS
      - 63.0 mW
      - 1.23%
-     - not run
+     - 2.77%
      - 1.27%
 
 The drop is worst on the M4 supply pins of the 64x28 window SRAMs, as in
 1.x (bank 1's on VDD, bank 0's on VSS). The worst standard-cell terminal is
-at 0.55% on either rail. The map gives D1's VDD drop at
-850 MHz, landed every 43.2 um (run 12, ``make ir-map``):
+at 0.55% on either rail (run 14). The map gives D1's VDD drop at
+850 MHz, landed every 43.2 um (run 12, ``make ir-map``; the grid and the
+figures are unchanged since):
 
 .. image:: images/ir_drop_d1_landing.png
 
@@ -578,7 +579,7 @@ D1 has no 1 GHz revision. The 1 GHz rows only show what its grid would
 leave a later one: on VDD it is 0.006% over the block's 1.25%, and the
 chip would have 1.24% above the landings. The landing every 43.2 um is
 required. At twice the pitch D1 drops 1.54% on VDD and 2.48% on VSS, far
-over its share. The SRAM power basis is that of 1.x above, so these
+over its share, and 1.74% / 2.77% at the 1 GHz workload (run 14). The SRAM power basis is that of 1.x above, so these
 figures too are upper bounds on the SRAM side.
 
 Clock arrival

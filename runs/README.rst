@@ -146,3 +146,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - 16,792 (1.x), 16,796 (D1)
+   * - ``14_d1_clock_arrival.rst`` (D1's clock arrival measured and matched to 1.x with the SLVT flavour of the trunk's second buffer; D1's drop split by layer)
+     - GDS, whole sign-off of D1 with ``--record``
+     - +88.7 at 850 MHz (flow, hold stage); sign-off +96.8 ps
+     - 0
+     - +11.7 (sign-off +10.3 ps)
+     - 0
+     - 0
+     - 16,794
