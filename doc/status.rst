@@ -49,8 +49,10 @@ revision of the statement of work:
    * - Derivative D1
      - 1176.5 ps
      - ``make finish DERIVATIVE=d1``: the base's netlist, placement and
-       clock tree on a new grid, routed and closed at 850 MHz (run 12)
-     - ``5fb7615b1e45b3b47f7fc004c8bd93bf22841876b691728cc909a1c1d977ab3c``
+       clock tree on a new grid, with the trunk's second buffer in SLVT,
+       routed and closed at 850 MHz (runs 12 and 14)
+     - ``0ab9d9389ff40c772bf9363086056c08b153b7106689409854ff66323112d140``
+       (release 2.0: ``5fb7615b1e45b3b4...``)
      - ``signoff/bosham_bas_d1.toml``
 
 The ECO stage of commit ``4623305`` built both ECO databases. A clean
@@ -87,18 +89,16 @@ round tables, with the flow's own figures, are in the run records.
 Open items
 ----------
 
-- **D1's clock arrival.** D1 has the 1.x clock tree, but its grid adds
-  capacitance to the clock wires, and its mean ``core_clk`` arrival at the
-  registers is 7.6 / 5.3 / 4.1 ps later than 1.x's at SS / TT / FF (run 12). The
-  project's check allows 5 ps, so it fails at SS and TT. The integration
-  notes give D1's figures and ask the chip to match its MAC neighbours to
-  them. Trials of the tree builder's options did not win the difference
-  back.
-- **D1's drop by layer.** The drop rebuild of run 10 refused D1's sign-off
-  run at two SRAM terminals (5 uV off against 1.7 uV), so the split of D1's
-  remaining drop by layer rests on the flow's estimate, which puts most of
-  it in M8 and M9 between the SRAMs and the landing points, and which reads
-  well under sign-off for reasons we did not trace (run 12).
+- **D1 at the 1 GHz workload.** D1 has no 1 GHz revision, but its grid
+  drops 1.2557% on VDD and 1.2317% on VSS at the landing at that
+  workload's power, just over the 1.25% on VDD (run 14). Two grids that cut M8 back from the
+  clock trunk (to bring D1's arrival back at its cause) raised that figure
+  and were not taken.
+- **D1's drop estimate.** ``make ir-estimate`` reads well under sign-off on
+  D1's grid. Most of the gap is where the SRAM current enters the grid and
+  the resistance of M8 and M9, but about 1.2 mV on VDD is untraced, and the
+  error varies from grid to grid, so two choices of run 12 could have been
+  ranked the other way (run 14).
 
 - **SRAM views are estimates.** Timing through the SRAMs rests on their
   typical-only views derated by 10%. At 1 GHz the worst setup path is the
@@ -119,13 +119,13 @@ Open items
   for it. At twice the landing pitch every revision is over (2.94% to
   3.76%). Derivative D1 picks the SRAM pins up at more points and adds M5
   to M8 over and beside the SRAMs, and drops 1.11% / 1.09%
-  at the landing at 850 MHz (run 12).
+  at the landing at 850 MHz (run 14).
 - **One mutant survives**: a part-select bounds compare in a lane's TID
   compare that is true for every input. The tool's proof timed out on it,
   so it counts as a survivor; the bars pass in all three configurations
   (run 09).
-- **Hold buffers.** Hold repair still adds 2,440 buffers (2,504 in D1,
-  the extra 64 from its repair at 850 MHz on the routed wires, run 12). Shift hops take
+- **Hold buffers.** Hold repair still adds 2,440 buffers (2,480 in D1,
+  the extra 40 from its repair at 850 MHz on the routed wires, run 14). Shift hops take
   422 of them since the chains follow the clock tree (run 06). Most of the
   rest serve the lane and user-list inputs, whose capture registers sit
   behind their unit's clock gate, about 24 ps after the mean arrival that
@@ -160,6 +160,13 @@ layouts and hand-off files byte for byte those of release 1.2 and D1's
 those of run 12, and every project check passed but D1's clock arrival
 (run 13).
 
+Release 2.1 (``0481d84``) matches D1's clock arrival to 1.x's with the SLVT
+flavour of the trunk's second clock buffer, and splits D1's drop by layer
+(run 14). Its release run signed off the four configurations from a clean
+checkout with every project check passing, the 1.x layouts and hand-off
+files byte for byte those of release 1.2 and D1's those of run 14
+(run 15).
+
 Run time and memory
 -------------------
 
@@ -168,6 +175,11 @@ project's 15-core, 47 GB machine; they vary from machine to machine and
 with the other load on it. The maximum resident set is that of the largest
 single process. Figures:
 
+- ``make signoff SIGNOFF_FLAGS=--release`` of the three revisions and D1
+  from a clean checkout of ``0481d84`` (run 15): 1 h 46 min 43 s, largest
+  process 10.4 GB, used memory at most 34.5 GB with two drop runs of D1
+  beside it for its first 35 minutes. The rebuild took about 9 minutes,
+  and ``make handoff`` afterwards 7 min 32 s.
 - ``make signoff SIGNOFF_FLAGS=--release`` of the three revisions and D1
   from a clean checkout of ``52f3d28`` (run 13): 1 h 47 min 02 s, largest
   process 10.6 GB, used memory at most 36.7 GB, nothing else beside it. The
@@ -187,6 +199,7 @@ single process. Figures:
   machine out of memory (run 09), so ``make signoff`` now runs two.
 - Release 1.0, two revisions, from a clean checkout of ``d874041``:
   35 min 46 s, largest process 11.7 GB.
+- ``.ci/run`` on a clean clone of ``0481d84``: 9 min 00 s, 16 of 16 steps.
 - ``.ci/run`` on a clean clone of ``b940995``: 9 min 34 s, 16 of 16 steps.
 - ``.ci/run`` on a clean clone of ``690dda7``: 12 min 13 s, 16 of 16 steps,
   beside a sign-off run and two drop runs.

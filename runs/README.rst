@@ -154,3 +154,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - 16,794
+   * - ``15_release_2_1.rst`` (release run of release 2.1: the three 1.x revisions and D1 with its resized trunk buffer)
+     - whole sign-off of the four, SIGNOFF PASS with ``--release``, every project check passed; 1.x layouts and hand-off views byte for byte release 1.2's, D1's run 14's
+     - unchanged (runs 09 and 14)
+     - 0
+     - unchanged (runs 09 and 14)
+     - 0
+     - 0
+     - 16,792 (1.x), 16,794 (D1)

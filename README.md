@@ -39,26 +39,27 @@ databases.
 
 | Target | Limit | Base, 820 MHz | ECO, 850 MHz | ECO, 1 GHz | D1, 850 MHz |
 |---|---|---|---|---|---|
-| Setup slack, SS | >= 0 | +139.7 ps (09) | +96.7 ps (09) | +13.6 ps (09) | +96.1 ps (12) |
-| Hold slack, FF | >= 0 | +11.5 ps (09) | +11.5 ps (09) | +9.7 ps (09) | +10.3 ps (12) |
-| Insertion delay of `core_clk`, SS | <= 350 ps | 251.1 ps latest (09), 207.6 ps mean (06) | 251.1 ps latest (09), same tree | 250.9 ps latest (09), 207.5 ps mean (08) | 259.1 ps latest, 211.9 ps mean (12) |
-| Mean `core_clk` arrival at the registers, SS / TT / FF | D1 within 5 ps of 1.x | 204.3 / 151.4 / 122.6 ps (06) | same tree | 204.3 / 151.4 / 122.6 ps (08) | **211.9 / 156.7** / 126.7 ps (12) |
-| Port-register skew | <= 30 ps | 12.9 ps (09) | 12.9 ps (09) | 12.9 ps (09) | 12.9 ps (12) |
-| SLVT share of standard cells | <= 32% | 0.29% (09) | 0.29% (09) | 1.61% (09) | 0.29% (12) |
+| Setup slack, SS | >= 0 | +139.7 ps (09) | +96.7 ps (09) | +13.6 ps (09) | +96.8 ps (14) |
+| Hold slack, FF | >= 0 | +11.5 ps (09) | +11.5 ps (09) | +9.7 ps (09) | +10.3 ps (14) |
+| Insertion delay of `core_clk`, SS | <= 350 ps | 251.1 ps latest (09), 207.6 ps mean (06) | 251.1 ps latest (09), same tree | 250.9 ps latest (09), 207.5 ps mean (08) | 250.9 ps latest, 204.9 ps mean (14) |
+| Mean `core_clk` arrival at the registers, SS / TT / FF | D1 within 5 ps of 1.x | 204.3 / 151.4 / 122.6 ps (06) | same tree | 204.3 / 151.4 / 122.6 ps (08) | 204.9 / 152.6 / 124.4 ps (14) |
+| The same over the 1,364 port registers | D1 within 5 ps of 1.x | 199.9 / 148.4 / 120.2 ps (14) | same tree | | 200.5 / 149.7 / 122.2 ps (14) |
+| Port-register skew | <= 30 ps | 12.9 ps (09) | 12.9 ps (09) | 12.9 ps (09) | 12.5 ps (14) |
+| SLVT share of standard cells | <= 32% | 0.29% (09) | 0.29% (09) | 1.61% (09) | 0.29% (14) |
 | Static IR drop, VDD / VSS, fed over the whole M9 pins (sign-off) | <= 2.5% per rail | 1.95% / 1.87% (09) | 2.00% / 1.92% (09) | 2.26% / 2.17% (09) | not run; D1 is signed off at the landing |
-| Static IR drop, VDD / VSS, landed every 43.2 um on the M9 pins | <= 2.5% per rail, block and chip together | 2.20% / 2.10% (10) | 2.26% / 2.16% (10) | **2.54%** / 2.43% (10) | 1.11% / 1.09% (12), limit 1.25% for the block alone |
+| Static IR drop, VDD / VSS, landed every 43.2 um on the M9 pins | <= 2.5% per rail, block and chip together | 2.20% / 2.10% (10) | 2.26% / 2.16% (10) | **2.54%** / 2.43% (10) | 1.11% / 1.09% (14), limit 1.25% for the block alone |
 | Outline | 1.25 tall to wide, 52% | 1.249, core 157.356 x 196.56 um, 52.4% at the floorplan (06) | same layout | same outline | same outline |
 | Die area | <= 32,500 um2 | 32,477 um2 (06) | same | same | same |
 | Synthesized cells | about 51,000, at most 102,000 | 50,779 at `LANES` = 8 (06) | same netlist | same synthesis | same netlist |
-| Layers | M1 to M7 signals, M8 and M9 power | as planned (06) | same | same | same (12) |
-| Bank update rate | <= 3 cycles | 3.0 (09) | 3.0 (09) | 3.0 (09) | 3.0 (12) |
-| Block-ack stream | <= 1 cycle a beat | 1.0 (09) | 1.0 (09) | 1.0 (09) | 1.0 (12) |
-| Block-ack latency, no contention | <= 64 cycles | 51 at most at 8 lanes (09); 64 at 10 lanes (`tests/run_lanes10.sh`) | 51 (09) | 51 (09) | 51 (12) |
-| Lines / branches covered | >= 90% | 99.80% / 99.75% (09) | same (09) | same at 1.0 ns (09) | 99.80% / 99.75% (12) |
-| Mutants caught, all / control | >= 85% / 70% | 29 of 30 / 20 of 20 (09) | same (09) | same at 1.0 ns (09) | 29 of 30 / 20 of 20 (12) |
-| Power on the workload run | | 55.3 mW (09), 40.9 mW of it the SRAMs (10) | 56.6 mW (09), 41.7 mW SRAMs (10) | 63.0 mW (09), 45.7 mW SRAMs (10) | 56.6 mW (12) |
+| Layers | M1 to M7 signals, M8 and M9 power | as planned (06) | same | same | same (14) |
+| Bank update rate | <= 3 cycles | 3.0 (09) | 3.0 (09) | 3.0 (09) | 3.0 (14) |
+| Block-ack stream | <= 1 cycle a beat | 1.0 (09) | 1.0 (09) | 1.0 (09) | 1.0 (14) |
+| Block-ack latency, no contention | <= 64 cycles | 51 at most at 8 lanes (09); 64 at 10 lanes (`tests/run_lanes10.sh`) | 51 (09) | 51 (09) | 51 (14) |
+| Lines / branches covered | >= 90% | 99.80% / 99.75% (09) | same (09) | same at 1.0 ns (09) | 99.80% / 99.75% (14) |
+| Mutants caught, all / control | >= 85% / 70% | 29 of 30 / 20 of 20 (09) | same (09) | same at 1.0 ns (09) | 29 of 30 / 20 of 20 (14) |
+| Power on the workload run | | 55.3 mW (09), 40.9 mW of it the SRAMs (10) | 56.6 mW (09), 41.7 mW SRAMs (10) | 63.0 mW (09), 45.7 mW SRAMs (10) | 56.6 mW (14) |
 | ECO changed instances | <= 3% of 56,482 | | 0 (09) | 907, 1.61% (09) | |
-| Sign-off | SIGNOFF PASS | PASS (09) | PASS (09) | PASS (09) | PASS (12) |
+| Sign-off | SIGNOFF PASS | PASS (09) | PASS (09) | PASS (09) | PASS (14) |
 
 SRAM timing rests on typical-only views derated by 10%. Both IR rows count
 each SRAM at its specified power plus what its placeholder view charges
@@ -67,30 +68,36 @@ second feeds the rails only where the chip must land (*Bosham-BAS
 integration notes*, section Power). The layouts are those that the committed flow builds:
 the base from the RTL frozen at `0c4022d` through the flow of `3da93ec`,
 and both ECO revisions by the ECO stage of `4623305`; D1 by the flow of
-`52f3d28`, which rebuilds it byte for byte (runs 12 and 13); `c809bf8` rebuilds
+`0481d84` (runs 14 and 15); `c809bf8` rebuilds
 their netlists and DEFs byte for byte, and writes the GDS without dates. *Bosham-BAS status and open items* (`doc/status.rst`)
 gives their netlists' SHA-256, how the ECOs were made and every open item
 in full.
 
 ## Status
 
-Release 2.0 (`52f3d28`) adds derivative D1 to the three revisions. From a
-clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` gave
-SIGNOFF PASS for the base (29 checks), the 850 MHz revision (30), the 1 GHz
-revision (30) and D1 (30), lock and record included (run 13). The 1.x
-layouts and their 39 hand-off files are release 1.2's byte for byte, and
-D1's layout is run 12's. D1's drop is held to 1.25% per rail at the chip's
-landing points (1.11% / 1.09%). Every project check passed but one: D1's
-mean clock arrival misses the 5 ps of its check at SS and TT, so the chip
-must match its MAC neighbours to D1's own figures (*Bosham-BAS integration
-notes*, section Derivative D1), and `make signoff` ends with exit 1 on it.
+Release 2.1 (`0481d84`) matches D1's clock arrival to 1.x's and splits D1's
+drop by layer. D1's grid adds capacitance to the clock trunk, which left
+its mean `core_clk` arrival 7.6 / 5.3 / 4.1 ps later than 1.x's at SS / TT /
+FF in 2.0. The trunk's second buffer, which drives every register, is now
+the SLVT cell of the same size, and D1 is within 0.6 / 1.2 / 1.8 ps of 1.x
+over every register and 0.6 / 1.3 / 2.0 ps over the port registers
+(run 14), so the chip's MAC neighbours stay matched to 1.x. The grid is
+unchanged: two grids with less M8 over the trunk raised the drop at the
+1 GHz workload and were not taken. From a clean checkout of `0481d84`,
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the base (29
+checks), the 850 MHz revision (30), the 1 GHz revision (30) and D1 (30),
+lock and record included, and every project check passed, so it ended
+with exit 0 (run 15). The 1.x layouts and their 39 hand-off files are
+release 1.2's byte for byte, and D1's layout is run 14's. D1's drop is
+held to 1.25% per rail at the chip's landing points (1.11% / 1.09%).
 
 Open (in full in `doc/status.rst`):
 
-- D1's mean `core_clk` arrival is 7.6 / 5.3 / 4.1 ps later than 1.x's at
-  SS / TT / FF, over the 5 ps of its check at SS and TT (run 12).
 - D1 at the 1 GHz workload's power drops 1.2557% on VDD at the landing,
-  just over the 1.25%; D1 has no 1 GHz revision (run 12).
+  just over the 1.25%; D1 has no 1 GHz revision (run 14).
+- The flow's drop estimate reads under sign-off on D1's grid, by a ratio
+  that varies from grid to grid; about 1.2 mV of the gap on VDD is
+  untraced (run 14).
 - At the chip's landing on the M9 pins (every 43.2 um), the 1 GHz revision
   drops 2.54% on VDD, over the 2.5% before the chip's own grid, and leaves
   the chip 0.07% on VSS; the base leaves 0.30% / 0.40% and the 850 MHz
@@ -100,7 +107,7 @@ Open (in full in `doc/status.rst`):
   views, and the SRAMs count 40.9 to 45.7 mW in the IR figures against the
   specified 17.4 mW, because the placeholder views charge every clock edge.
 - One mutant survives (a part-select bounds compare whose proof timed out).
-- Hold repair adds 2,440 buffers (2,504 in D1).
+- Hold repair adds 2,440 buffers (2,480 in D1).
 - The ten-lane latency is exactly 64 cycles.
 - DRC ran on the windows that the tool chooses; the SRAMs are black boxes
   in DRC and LVS.
@@ -135,7 +142,16 @@ Releases are marked by commit; the repository carries no tags.
   four configurations SIGNOFF PASS with `--release` from a clean checkout
   of that commit, 1 h 47 min 02 s, largest process 10.6 GB, with the 1.x
   layouts and hand-off files byte for byte those of release 1.2 (run 13).
-  Later commits change documents only. Open: the items under Status.
+  D1's clock arrival was open.
+- **2.1, commit `0481d84`**: D1's trunk buffer in SLVT, a tree sizing stage
+  in the flow, the clock arrival check by two means against the 1.x base's
+  own logs, D1's landing at twice the pitch at the 1 GHz workload, and the
+  drop rebuild fixed for D1's SRAM grid (run 14). The four configurations
+  SIGNOFF PASS with `--release` from a clean checkout of that commit,
+  1 h 46 min 43 s, largest process 10.4 GB, every project check passing,
+  with the 1.x layouts and hand-off files byte for byte those of release
+  1.2 (run 15). Later
+  commits change documents only. Open: the items under Status.
 
 ## Building and testing
 
@@ -152,7 +168,7 @@ RTL, the early sign-off on the placed DEF, and the project's own checks
 case, the bad cases of the IR analysis scripts (`make power-tables-bad`,
 `make ir-layers-bad`) and of D1's clock-arrival check
 (`make clock-arrival-check-bad`), and ends with a pass and fail count. `.ci/run` calls it from a clean
-checkout: 16 of 16 steps passed on a clean clone of `b940995` in 9 min 34 s.
+checkout: 16 of 16 steps passed on a clean clone of `0481d84` in 9 min 00 s.
 
 `make signoff` rebuilds the three revisions and D1 from a clean checkout
 (the base to GDS, then both timing ECOs, then D1), runs the four
@@ -163,9 +179,12 @@ release run. Any layout target builds D1 with `DERIVATIVE=d1`, in
 
 Targets of D1: `signoff-run-d1`, `d1-checks` (limits, scan shift,
 floorplan, equivalence, clock arrival), `clock-arrival-check`,
-`signoff-d1-1ghz-ir`, `landing-config-d1` and `ir-landing-d1`,
-`census-1ghz` (also for 1.x), `ir-estimate` (a grid candidate's drop on its
-placed database), `handoff-d1` and `handoff-d1-chains`, and `image-grid`.
+`signoff-d1-1ghz-ir`, `landing-config-d1` and `ir-landing-d1` (twice the
+landing pitch at both workloads), `census-1ghz` (also for 1.x),
+`ir-estimate` (a grid candidate's drop on its placed database),
+`clock-nets-d1` (D1's clock tree against the base's, net by net), `tree`
+(the stage that resizes D1's trunk buffer), `handoff-d1` and
+`handoff-d1-chains`, and `image-grid`.
 
 Other targets: `make synth`, `place`, `cts`, `route`, `hold`, `finish`,
 `eco`, `eco-1ghz`, `eco-check(-1ghz)`, `equivalence-eco(-1ghz)`,
