@@ -199,6 +199,7 @@ single process. Figures:
   machine out of memory (run 09), so ``make signoff`` now runs two.
 - Release 1.0, two revisions, from a clean checkout of ``d874041``:
   35 min 46 s, largest process 11.7 GB.
+- ``.ci/run`` on a clean clone of ``bb17c6a``: 9 min 37 s, 16 of 16 steps.
 - ``.ci/run`` on a clean clone of ``0481d84``: 9 min 00 s, 16 of 16 steps.
 - ``.ci/run`` on a clean clone of ``b940995``: 9 min 34 s, 16 of 16 steps.
 - ``.ci/run`` on a clean clone of ``690dda7``: 12 min 13 s, 16 of 16 steps,
