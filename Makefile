@@ -44,6 +44,8 @@ endif
 -include flow/landing.mk
 -include flow/ir_analysis.mk
 -include flow/d1.mk
+-include flow/feco.mk
+-include flow/feco_layout.mk
 -include model/murphi/model.mk
 -include tests/checks.mk
 
@@ -54,7 +56,8 @@ clean:
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS := unit bench-check bench-bad place equivalence early floorplan-check floorplan-check-bad scan-sim scan-sim-bad xprop xprop-bad limits-check-bad power-tables-bad ir-layers-bad clock-arrival-check-bad
+CI_STEPS := unit bench-check bench-bad place equivalence early floorplan-check floorplan-check-bad scan-sim scan-sim-bad xprop xprop-bad limits-check-bad power-tables-bad ir-layers-bad clock-arrival-check-bad \
+  feco-bench feco-failing-case feco-unit feco-xprop feco-model-test
 
 unit:
 	@set -e; scripts=$$(ls tests/unit/run_*.sh 2>/dev/null); \
