@@ -82,16 +82,16 @@ def check_tree(check, base, eco):
                f"{len(tree)} cells drive the clock nets" + (f", changed: {', '.join(touched[:5])}" if touched else ""))
 
 
-def check_changes(check, base, eco):
+def check_changes(check, base, eco, share=CHANGE_SHARE):
     found = changes(base, eco)
     standard = sum(1 for row in base.values() if row["kind"] != "macro")
-    limit = int(CHANGE_SHARE * standard)
+    limit = int(share * standard)
     counts = {kind: len(names) for kind, names in found.items()}
     changed = sum(counts.values())
     detail = ", ".join(f"{kind} {count}" for kind, count in counts.items())
     check.rule("changed instances", changed <= limit,
                f"{changed} of {standard} standard cells ({100 * changed / standard:.2f}%: {detail}), "
-               f"limit {limit} ({100 * CHANGE_SHARE:.0f}%)")
+               f"limit {limit} ({100 * share:.0f}%)")
 
 
 def main():
@@ -99,6 +99,8 @@ def main():
     parser.add_argument("--limits", required=True, help="facts of scripts/limits_facts.tcl on the ECO database")
     parser.add_argument("--base", required=True, help="cells of the base database (scripts/eco_facts.tcl)")
     parser.add_argument("--eco", required=True, help="cells of the ECO database (scripts/eco_facts.tcl)")
+    parser.add_argument("--change-share", type=float, default=CHANGE_SHARE,
+                        help="largest share of the base's standard cells that the ECO may change")
     args = parser.parse_args()
 
     check = check_floorplan.Checker()
@@ -112,7 +114,7 @@ def main():
         check_vt(check, limits)
         check_macros(check, base, eco)
         check_tree(check, base, eco)
-        check_changes(check, base, eco)
+        check_changes(check, base, eco, args.change_share)
     except (OSError, ValueError, KeyError, TypeError, ZeroDivisionError) as error:
         check.rule("facts readable", False, f"{type(error).__name__}: {error}")
     print(f"check_eco: {check.failures} rules failed" if check.failures else "check_eco: all rules pass")
