@@ -44,7 +44,7 @@ FECO_DIFF_DIR := $(FECO_DIR)/diff
 FECO_EDITS_OUT := $(FECO_DIFF_DIR)/edits.tcl
 FECO_DIFF_LIBS := $(SYNTH_LVT_LIBS) $(SYNTH_SLVT_LIBS) $(call vt_libs,RVT) $(SYNTH_MACRO_LIBS)
 FECO_DIFF = python3 scripts/eco_patch.py --start $(FECO_START_DEF) --reference $(FECO_REFERENCE) \
-  $(addprefix --lib ,$(FECO_DIFF_LIBS)) --idle eco/feco/idle.txt --words 8192 --hold scan_en --skip-port 'scan_out*'
+  $(addprefix --lib ,$(FECO_DIFF_LIBS)) --idle eco/feco/idle.txt --words 16384 --hold scan_en --skip-port 'scan_out*'
 
 feco-diff: feco-synth
 	test -s $(FECO_START_DEF)

@@ -430,6 +430,19 @@ def seeded_word(key, seed, width):
     return int.from_bytes(digest, 'little')
 
 
+def source_word(key, seed, width):
+    # A register bus holds a small number (0 to 15) in half of the words, so
+    # that decodes of addresses, opcodes and states are met often enough
+    word = seeded_word(key, seed, width)
+    match = re.fullmatch(r'(.*)\[(\d+)\]', key[1]) if key[0] == 'register' else None
+    if match is None:
+        return word
+    bus, bit = match.group(1), int(match.group(2))
+    small = seeded_word(('small', bus, bit), seed, width) if bit < 4 else 0
+    mode = seeded_word(('mode', bus), seed, width)
+    return (mode & small) | (~mode & word & ((1 << width) - 1))
+
+
 LOADED = {}
 
 
@@ -483,7 +496,7 @@ def run(args, seeds):
         if key not in full_words:
             combined = 0
             for seed in seeds:
-                combined = (combined << args.words) | seeded_word(key, seed, args.words)
+                combined = (combined << args.words) | source_word(key, seed, args.words)
             full_words[key] = combined
         return full_words[key]
 
@@ -493,7 +506,10 @@ def run(args, seeds):
         if key in idle_values:
             return idle_values[key]
         if key not in idle_words:
-            idle_words[key] = generator.getrandbits(words)
+            combined = 0
+            for seed in seeds:
+                combined = (combined << args.words) | source_word(key, ('idle', seed), args.words)
+            idle_words[key] = combined
         return idle_words[key]
 
     # Codes that only the patch gives a meaning are left out of the idle words
@@ -841,7 +857,7 @@ def verify(args, start, reference, library, added, rewired, removed, reference_p
     def source(key):
         if key == ('port', 'scan_en') or key[0] == 'port' and key[1] in args.hold:
             return 0
-        return seeded_word(key, seed, args.words)
+        return source_word(key, seed, args.words)
 
     check = Simulation(patched, library, args.words, source)
     check.run()

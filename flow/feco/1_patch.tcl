@@ -250,7 +250,7 @@ proc eco_disconnect {name pin} {
 proc eco_remove_inst {name} {
   set inst [eco_inst $name]
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $::start_clock_cells $name]} {
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [dict exists $::start_clock_cells $name]} {
     error "$name ([$master getName]) is a macro, tap or clock-tree cell and must stay"
   }
   set bridge {}

@@ -90,13 +90,22 @@ puts [format "Round 0 at %s ps: setup WNS %s TNS %s, hold WNS %s TNS %s, %d chan
 report_timing_at $reports round0
 puts "Round 0 census: [report_path_census $reports/census_round0.tsv] failing setup endpoints"
 
+# Slew and load limits at the slow corner: a moved pin can hang many loads on
+# one new net, which the timing repair alone leaves too slow
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set electrical [electrical_violations]
+puts "Round 0: $electrical pins over their slew or load limit"
+
 set repairs 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set repair_setup [expr {$setup_wns < 0}]
   set repair_hold [expr {$hold_wns < 0}]
-  if {!$repair_setup && !$repair_hold} {
+  set repair_electrical [expr {$electrical > 0}]
+  if {!$repair_setup && !$repair_hold && !$repair_electrical} {
     if {$round == 1} {
-      puts "Round 1: setup and hold are met at $period ps, so no cell is changed"
+      puts "Round 1: setup, hold and the electrical limits are met at $period ps, so no cell is changed"
       puts $csv [join [list 1 none $setup_wns $setup_tns $hold_wns $hold_tns {*}$counts] ,]
     }
     break
@@ -109,6 +118,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # Only a failing side is repaired
   set actions {}
+  if {$repair_electrical} {
+    repair_design -verbose
+    lappend actions electrical
+  }
   if {$repair_setup} {
     repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_gate_cloning -skip_placing_again -verbose
     lappend actions setup
@@ -171,6 +184,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   write_db $reports/${design}_repair.odb
   extract_wires $reports $rcx_rules
   lassign [slack_figures] setup_wns setup_tns hold_wns hold_tns
+  set electrical [electrical_violations]
+  puts "Round $round: $electrical pins over their slew or load limit"
   set counts [change_counts $start $block]
   set changed [lindex $counts end]
   puts $csv [join [list $round [join $actions +] $setup_wns $setup_tns $hold_wns $hold_tns {*}$counts] ,]
@@ -235,6 +250,9 @@ puts [format "Changed instances: %d of %d standard cells (%.2f%%), limit %d" $ch
 if {$changed > $change_limit} {
   error [format "the ECO changed %d instances, over the limit of %d (%g%% of %d)" \
     $changed $change_limit [expr {100 * $change_share}] $start_cells]
+}
+if {$electrical > 0} {
+  error "$electrical pins are over their slew or load limit after $repairs rounds"
 }
 set met [expr {$setup_wns >= 0 && $hold_wns >= 0}]
 puts "Timing at $period ps: [expr {$met ? {met} : {missed}}] after $repairs repair rounds"
