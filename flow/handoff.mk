@@ -1,6 +1,7 @@
 # Hand-off views of the finished block for chip integration, for the base
-# revision (820 MHz), the two timing-ECO revisions (850 MHz and 1 GHz) and
-# derivative D1 (850 MHz). make handoff builds all four, without DERIVATIVE.
+# revision (820 MHz), the two timing-ECO revisions (850 MHz and 1 GHz),
+# derivative D1 (850 MHz) and the functional ECO of release 3.0 (850 MHz).
+# make handoff builds all five, without DERIVATIVE.
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func scan_shift
@@ -18,6 +19,8 @@ HANDOFF_ECO_DB ?= $(ECO_850_DB)
 HANDOFF_ECO1G_DB ?= $(ECO_1GHZ_DB)
 D1_LAYOUT_DIR := $(BUILD)/$(TOP)_d1
 HANDOFF_D1_DB ?= $(D1_LAYOUT_DIR)/final/$(TOP).odb
+FECO_HANDOFF_FROM := $(BUILD)/feco
+HANDOFF_FECO_DB ?= $(FECO_HANDOFF_FROM)/final/$(TOP).odb
 
 # View folders
 HANDOFF_DIR ?= $(BUILD_TOP)/handoff
@@ -28,6 +31,8 @@ ECO_1GHZ_HANDOFF_DIR ?= $(BUILD_TOP)/handoff_1ghz
 ECO_1GHZ_HANDOFF_WORK ?= $(BUILD_TOP)/handoff_1ghz_work
 D1_HANDOFF_DIR ?= $(D1_LAYOUT_DIR)/handoff
 D1_HANDOFF_WORK ?= $(D1_LAYOUT_DIR)/handoff_work
+FECO_HANDOFF_DIR ?= $(FECO_HANDOFF_FROM)/handoff
+FECO_HANDOFF_WORK ?= $(FECO_HANDOFF_FROM)/handoff_work
 
 # Each revision's folders, core period, and the rule that builds its database
 HANDOFF_BASE_DIR = $(HANDOFF_DIR)
@@ -54,6 +59,12 @@ HANDOFF_D1_PERIOD_PS := 1176.5
 HANDOFF_D1_LABEL := d1
 HANDOFF_D1_BUILD := finish DERIVATIVE=d1
 HANDOFF_D1_BUILT = $(HANDOFF_D1_DB)
+HANDOFF_FECO_DIR = $(FECO_HANDOFF_DIR)
+HANDOFF_FECO_WORK = $(FECO_HANDOFF_WORK)
+HANDOFF_FECO_PERIOD_PS := 1176.5
+HANDOFF_FECO_LABEL := feco-850mhz
+HANDOFF_FECO_BUILD := feco DERIVATIVE=
+HANDOFF_FECO_BUILT = $(FECO_FINAL_DB)
 HANDOFF_REVISIONS := BASE ECO ECO1G D1
 
 INTEGRATION_FIGURES ?= $(HANDOFF_WORK)/integration_figures.rst
@@ -200,6 +211,7 @@ $(eval $(call handoff_revision,BASE,base))
 $(eval $(call handoff_revision,ECO,eco))
 $(eval $(call handoff_revision,ECO1G,1ghz))
 $(eval $(call handoff_revision,D1,d1))
+$(eval $(call handoff_revision,FECO,feco))
 
 # The check must refuse a copy with one budget changed by 10 ps, and a copy
 # that still reads sign-off's budget file, and the copy's session must refuse
@@ -237,3 +249,74 @@ integration-figures: $(foreach rev,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDO
 	python3 scripts/integration_figures.py --out $(INTEGRATION_FIGURES) \
 	  $(foreach rev,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS), \
 	    --log $(HANDOFF_$(rev)_LABEL) $(HANDOFF_$(rev)_PERIOD_PS) $(corner) $(HANDOFF_$(rev)_WORK)/clock_latency_$(corner).log))
+
+# Functional ECO
+# The revision is added to make handoff and its SDC check, but not to
+# HANDOFF_REVISIONS, so that integration-figures writes the same table as
+# before. Its own table comes from the same rule, given this revision alone.
+.PHONY: handoff-feco handoff-sdc-check-feco handoff-feco-chains handoff-feco-lef integration-figures-feco
+handoff: handoff-feco handoff-feco-chains
+handoff-sdc-check: handoff-sdc-check-feco
+
+integration-figures-feco:
+	$(SUBMAKE) --no-print-directory integration-figures HANDOFF_REVISIONS=FECO \
+	  INTEGRATION_FIGURES=$(HANDOFF_FECO_WORK)/integration_figures.rst
+
+# Scan chains as a hand-off view, traced and shifted by the scan-shift check
+# on this revision's netlist and on the 850 MHz revision's, each into its own
+# folder here. The 850 MHz chains are traced again because that revision's
+# check folder is written by its own rules. Its netlist is named only in the
+# recipe, never as a prerequisite, so that no rule of that revision can run.
+FECO_SCAN_DIR := $(HANDOFF_FECO_WORK)/scan_feco
+FECO_START_SCAN_DIR := $(HANDOFF_FECO_WORK)/scan_eco
+FECO_CHAINS := $(FECO_SCAN_DIR)/scan/$(TOP)/chains.json
+FECO_START_CHAINS := $(FECO_START_SCAN_DIR)/scan/$(TOP)/chains.json
+
+handoff-feco-chains:
+	$(SUBMAKE) --no-print-directory scan-sim SCAN_NETLISTS=$(HANDOFF_FECO_NETLIST) CHECK_DIR=$(FECO_SCAN_DIR)
+	$(SUBMAKE) --no-print-directory scan-sim SCAN_NETLISTS=$(HANDOFF_ECO_NETLIST) CHECK_DIR=$(FECO_START_SCAN_DIR)
+	mkdir -p $(HANDOFF_FECO_DIR)
+	python3 scripts/scan_chain_table.py $(FECO_CHAINS) --compare $(FECO_START_CHAINS) --compare-label "850 MHz" --added \
+	  -o $(HANDOFF_FECO_WORK)/scan_chains.rst
+	cp $(FECO_CHAINS) $(HANDOFF_FECO_DIR)/$(TOP)_scan_chains.json
+
+# Abstract against the 850 MHz revision's, which is read as it stands.
+# Pins, size and outline must match, and every other difference is listed.
+# The abstract blocks each layer in use over the whole die, so a change of
+# routed metal shows only as a layer gained or lost in the obstructions.
+FECO_START_LEF := $(HANDOFF_ECO_DIR)/$(TOP).lef
+
+handoff-feco-lef: $(HANDOFF_FECO_DIR)/$(TOP).lef scripts/compare_lef.py
+	@test -s $(FECO_START_LEF) || { echo "missing $(FECO_START_LEF): the 850 MHz views are built by make handoff-eco"; exit 1; }
+	python3 scripts/compare_lef.py $(FECO_START_LEF) $< --labels 850mhz feco -o $(HANDOFF_FECO_WORK)/lef_compare.txt
+
+# The compare must refuse a pin moved by one track and a size grown by one
+# row, list an added obstruction without failing, and stop on a cut file and
+# on a shape that is not numbers.
+FECO_LEF_BAD := $(HANDOFF_FECO_WORK)/lef_bad
+FECO_LEF_COMPARE = python3 scripts/compare_lef.py $(HANDOFF_FECO_DIR)/$(TOP).lef $(FECO_LEF_BAD)/$(1).lef --labels feco $(1) \
+  > $(FECO_LEF_BAD)/$(1).txt 2>&1
+.PHONY: handoff-feco-lef-bad
+handoff-feco-lef-bad: $(HANDOFF_FECO_DIR)/$(TOP).lef scripts/compare_lef.py
+	rm -rf $(FECO_LEF_BAD) && mkdir -p $(FECO_LEF_BAD)
+	cp $< $(FECO_LEF_BAD)/good.lef
+	$(call FECO_LEF_COMPARE,good)
+	grep -q '^PASS no differences' $(FECO_LEF_BAD)/good.txt
+	sed '0,/RECT  161.592 99.648 161.676 99.672 ;/s//RECT  161.592 99.696 161.676 99.72 ;/' $< > $(FECO_LEF_BAD)/pin.lef
+	grep -q 'RECT  161.592 99.696 161.676 99.72 ;' $(FECO_LEF_BAD)/pin.lef
+	! $(call FECO_LEF_COMPARE,pin)
+	grep -q '^FAIL differences in pin shape$$' $(FECO_LEF_BAD)/pin.txt
+	sed 's/^  SIZE 161.676 BY 200.88 ;$$/  SIZE 161.676 BY 201.15 ;/' $< > $(FECO_LEF_BAD)/size.lef
+	! $(call FECO_LEF_COMPARE,size)
+	grep -q '^FAIL differences in size$$' $(FECO_LEF_BAD)/size.txt
+	sed '/^    LAYER M3 ;$$/a\     RECT  10 10 20 20 ;' $< > $(FECO_LEF_BAD)/obs.lef
+	$(call FECO_LEF_COMPARE,obs)
+	grep -q '^obs: OBS of $(TOP): M3 RECT 10 10 20 20 only in obs$$' $(FECO_LEF_BAD)/obs.txt
+	grep -q '^PASS 1 difference, all in obs$$' $(FECO_LEF_BAD)/obs.txt
+	head -n 4640 $< > $(FECO_LEF_BAD)/cut.lef
+	! $(call FECO_LEF_COMPARE,cut)
+	grep -q 'FAIL .*the file ends inside a block' $(FECO_LEF_BAD)/cut.txt
+	sed '0,/RECT  161.592 99.648 161.676 99.672 ;/s//RECT  161.592 99.648 161.676 ;/' $< > $(FECO_LEF_BAD)/shape.lef
+	! $(call FECO_LEF_COMPARE,shape)
+	grep -q 'FAIL .*RECT with 3 coordinates' $(FECO_LEF_BAD)/shape.txt
+	grep -h -E '^(PASS|FAIL)|FAIL' $(FECO_LEF_BAD)/*.txt
