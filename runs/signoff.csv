@@ -69,3 +69,21 @@ bosham_bas_eco,setup_slack_ns,0.096734
 bosham_bas_eco,synth_cells,50779
 bosham_bas_eco,timed_endpoints,47846
 bosham_bas_eco,wire_length_um,417309
+bosham_bas_feco,bench_ba_cycles_per_word,1
+bosham_bas_feco,bench_ba_latency_contention_cycles,108
+bosham_bas_feco,bench_ba_latency_cycles,18
+bosham_bas_feco,bench_bank_update_cycles,3
+bosham_bas_feco,cell_area_um2,8719.73
+bosham_bas_feco,core_area_um2,30929.9
+bosham_bas_feco,die_area_um2,32477.5
+bosham_bas_feco,eco_changed_share,0.00555929
+bosham_bas_feco,excepted_endpoints,336
+bosham_bas_feco,exceptions,10
+bosham_bas_feco,hold_slack_ns,0.011536
+bosham_bas_feco,max_delays_ns,11.1765
+bosham_bas_feco,period_ns,1.1765
+bosham_bas_feco,power_mw,56.6089
+bosham_bas_feco,setup_slack_ns,0.094947
+bosham_bas_feco,synth_cells,50850
+bosham_bas_feco,timed_endpoints,47870
+bosham_bas_feco,wire_length_um,424617
