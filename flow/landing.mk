@@ -137,3 +137,20 @@ define ir_landing_d1
 	    | grep -q '^SIGNOFF FAIL .* failed: ir; not run'; }
 
 endef
+
+# Revision 1 of the 850 MHz revision (the functional ECO), at the same
+# landing points: its grid is the 850 MHz revision's, unchanged
+LANDING_feco_CONFIG := signoff/$(TOP)_feco.toml
+LANDING_feco_DEF := $(BUILD)/feco/final/$(TOP).def
+LANDING_FECO_RUNS := $(foreach pitch,$(LANDING_PITCHES),$(call landing_name,feco,$(pitch)))
+$(foreach pitch,$(LANDING_PITCHES),$(eval $(call landing_rule,feco,$(pitch))))
+
+.PHONY: landing-configs-feco ir-landing-feco
+landing-configs-feco: scripts/landing_sources.py
+	@set -e; $(foreach pitch,$(LANDING_PITCHES), \
+	  python3 scripts/landing_sources.py --def $(LANDING_feco_DEF) --pitch $(pitch) --length $(LANDING_LENGTH) \
+	    --include $(LANDING_feco_CONFIG) --out signoff/landing/$(call landing_name,feco,$(pitch)).toml;)
+
+ir-landing-feco:
+	mkdir -p $(LANDING_OUT)
+	$(SUBMAKE) --no-print-directory -j 2 -k $(addprefix ir-landing-,$(LANDING_FECO_RUNS))
