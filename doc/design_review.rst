@@ -8,7 +8,8 @@ reading of the integration notes' IR figures after release 1.1 added P1 and
 P2. The plan for derivative D1, a second hard macro with a new power grid,
 was read in the same way, and its rows D1 to D8 have a table of their own,
 as do the rows A1 to A5 of the plan for release 2.1, which matches D1's
-clock arrival to 1.x's.
+clock arrival to 1.x's, and the rows F1 to F4 of the functional ECO of
+release 3.0.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg (``tb/bosham_bas_tb.sv``);
@@ -376,3 +377,82 @@ wires' layers and spacing, and sizing of D1's upper tree levels.
        routing settings and resources are unchanged, and the routed 1 GHz
        census was run again.
      - Global-route figures and the 1 GHz census (run 14).
+
+Release 3.0 plan
+----------------
+
+Release 3.0 makes the 850 MHz revision refuse a setup of a session that is
+still valid and guard the teardown, by an ECO on its routed layout
+(*Bosham-BAS specification*, section Release 3.0). The ECO may change at
+most 564 cells, and the bench, whose runs sign-off takes as they are, must
+keep every released case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The valid bit must be read before anything is written. A read
+       through ``bas_bank``'s command path changes its SRAM enable, address
+       and write-operand registers, which the command and the update share,
+       and so most of each bank's logic and its three-cycle loop. The first
+       patch read through the frame read port and masked the assembler's
+       read data at the top level on ``rd_valid``: 303 cells added and 248
+       removed in the trial, 551 of the 564.
+     - serious
+     - ``bas_bank`` is untouched. The check reads the window row through
+       the frame read port, idle while a command runs, and takes the valid
+       bit from the window SRAM's read data at the top level. The
+       assembler masks only its push (``land = rd_valid && wait_valid``):
+       162 added and 78 removed on the same comparison, 210 and 81 in the
+       final edit.
+     - ``make feco-diff`` trial counts; the bank and assembler unit benches
+       on the patched copy; a mutant without the assembler's mask fails the
+       ``commands`` and ``reg_reset`` runs (run 16).
+   * - F2
+     - The released races of a setup of session 5 against a PPDU start
+       (rows S1 and M1) run while session 5 is valid. In
+       revision 1 that setup is refused and changes nothing, so the race
+       no longer tests a command that changes the frame. The register-port
+       reset case never reads the outcome of the setup cut from its host.
+     - serious
+     - The race cases tear session 5 down first, with no traffic in
+       flight, and sessions 6 and 7 stand in for it on its pair, so the
+       racing command stays a setup, now a checked one. The register-port
+       reset case reads ``SESSION_CMD`` after the reset. Both resets are
+       also applied at each cycle of a setup check.
+     - Bench ``commands``, ``core_reset`` and ``reg_reset`` on the patched
+       copy (run 16).
+   * - F3
+     - ``ID`` reads 0xBA5B0108 in revision 1, so every released ``ID``
+       expectation fails. The bench checks frames against the model, which
+       shares a stale map byte with the block, so the stale setup would
+       pass on the released RTL.
+     - serious
+     - ``ID`` expectations are patched in the bench, the four-state reset
+       bench and the model's self-test, and ``+revision=0`` gives the
+       released values. The command engine's and the map's unit benches
+       follow the new rules, each patch with its reasons. Every frame is also checked against the
+       sequence numbers that each entry's station sent on its TID. The
+       stale-setup case runs on both RTLs. The new cases join the
+       ``sessions``, ``commands``, ``core_reset`` and ``reg_reset`` runs,
+       with no new run.
+     - ``make feco-failing-case`` (released RTL fails with 2 stale
+       acknowledgements, patched RTL passes), ``make feco-xprop``,
+       ``make feco-model-test``, the twelve bench runs (run 16).
+   * - F4
+     - Session 10 is torn down and session 20 set up on the same pair. A
+       second teardown of 10 naming the pair clears 20's byte, and 20's
+       MPDUs are no longer acknowledged. The same holds when 10 is left
+       valid and unreachable under 20 and then torn down.
+     - serious
+     - The map writes the teardown's row only when the named byte holds
+       the session torn down, or for session 255 when the owner register
+       names the pair.
+     - Bench ``sessions`` (guarded teardowns and session 255's owner); the
+       map's unit bench on the patched copy (run 16).

@@ -15,15 +15,18 @@ Once the chip's landing on the supply pins is counted, though, its static
 IR drop on VDD is 0.04% over the statement of work's 2.5% (section Power).
 Derivative D1 is a separate hard macro for a later chip or stepping, with
 the same outline, pins and landing and a stronger power grid, and it is not
-one of these revisions (section Derivative D1). This page gives what the
+one of these revisions (section Derivative D1). Release 3.0 adds revision
+1 of the 850 MHz revision, which refuses a setup of a session that is still
+valid (section Revision 1 of the 850 MHz revision). This page gives what the
 chip integrator needs beyond *Bosham-BAS interface*.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the three revisions and of D1
-(``make handoff-base``, ``make handoff-eco``, ``make handoff-1ghz`` and
-``make handoff-d1`` build one; D1's are in section Derivative D1). Each revision is named by its database,
+``make handoff`` builds the views of the three revisions, of D1 and of
+revision 1 (``make handoff-base``, ``make handoff-eco``, ``make handoff-1ghz``,
+``make handoff-d1`` and ``make handoff-feco`` build one; D1's are in section
+Derivative D1). Each revision is named by its database,
 and its GDS and netlist are taken from beside it:
 
 .. list-table::
@@ -45,9 +48,13 @@ and its GDS and netlist are taken from beside it:
      - 1000 ps
      - ``build/bosham_bas/eco_1ghz/bosham_bas.odb`` (``HANDOFF_ECO1G_DB``)
      - ``build/bosham_bas/handoff_1ghz/``
+   * - Revision 1 of the 850 MHz revision (release 3.0)
+     - 1176.5 ps
+     - ``build/feco/final/bosham_bas.odb`` (``HANDOFF_FECO_DB``)
+     - ``build/feco/handoff/``
 
 A database is taken as it stands and never rebuilt. Only a missing one is
-built, by ``make finish``, ``make eco`` or ``make eco-1ghz``, and a database named elsewhere
+built, by ``make finish``, ``make eco``, ``make eco-1ghz`` or ``make feco``, and a database named elsewhere
 through the variables is never built. Each folder holds:
 
 .. list-table::
@@ -729,3 +736,118 @@ full order is ``bosham_bas_scan_chains.json`` in D1's hand-off folder
      - ``u_reg_port.x_wdata[12]$_DFFE_PP_``
      - ``u_reg_port.reg_rdata[12]$_SDFFE_PP0P_``
      - same
+
+Revision 1 of the 850 MHz revision
+----------------------------------
+
+Release 3.0 adds a stepping of the 850 MHz revision that checks session
+commands (*Bosham-BAS specification*, section Release 3.0). It is made by
+an ECO on the 850 MHz revision's signed-off routed layout, runs at the
+same 1176.5 ps and reads 1 in ``ID`` bits 15:8. The base, the 1 GHz
+revision and D1 do not carry the change and read 0 there.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+The pins, the streams, the resets and every register but ``ID`` and
+``SESSION_CMD`` behave as before. The differences are in *Bosham-BAS
+interface*, section Commands:
+
+- A setup of a session whose valid bit is set is refused. Nothing is
+  written, and ``reg_ack`` rises as for a command that ran.
+- A teardown clears the named pair's map byte only when that byte holds
+  the session torn down, and for session 255 only when the owner register
+  names the pair. It always clears the session's valid state.
+- ``SESSION_CMD`` reads back the outcome of the last setup or teardown:
+  bit 0 is 1 when a setup was refused, and 0 after a teardown, an accepted
+  setup or a core reset.
+- ``ID`` bits 15:8 carry the revision.
+
+A checked setup takes a few more core cycles than before. A PPDU that has
+not started is held off meanwhile, as it is for any command.
+
+The driver must stay correct on every revision. It reads ``ID`` once at
+start-up, tears a session down, naming its own (station, TID) pair, before
+it reuses the session number or the pair, and on revision 1 reads
+``SESSION_CMD`` after each setup. Bit 0 set there means that the session
+was still valid and that nothing changed. On 1.x and D1 the same setup
+would have taken effect and left the earlier pair's map byte pointing at
+the new session. Revision 1 does not catch a teardown that names the wrong
+pair: the session becomes invalid, but its pair's byte still points at it,
+and a later setup of that number on another pair is accepted.
+
+All layers change
+~~~~~~~~~~~~~~~~~
+
+The 1.x layout holds no spare cells, so revision 1 changes every layer up
+to M7: 231 cells are added, 81 removed and 2 resized, and 524 nets are
+routed again (run 16). A metal-only change would have needed spare cells,
+and spare flops on the clock tree and the scan chains, placed before the
+850 MHz revision was routed. Revision 1 therefore needs a full mask set,
+not only metal masks. The outline, the pins, the macros, the clock tree's
+cells and the supply wiring on M1 to M9 are the 850 MHz revision's.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-feco`` builds the views of revision 1 in
+``build/feco/handoff/``, in the format of the other revisions, from
+``build/feco/final/bosham_bas.odb``, with the check results in
+``build/feco/handoff_work/``. Its timing views, netlist and parasitics are
+its own. Its abstract is the 850 MHz revision's: ``make handoff-feco-lef``
+compares the two pin by pin and shape by shape, and found no difference
+(``PASS no differences``, run 16, on the views of that run's first build),
+so the chip's floorplan and routing need no change.
+
+The mean ``core_clk`` arrival moves by less than half a picosecond against
+the 850 MHz revision, so the MAC neighbours stay matched (run 16):
+
+.. list-table:: Mean ``core_clk`` arrival of revision 1, ps
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - TT
+     - FF
+   * - all
+     - 204.7 (+0.4)
+     - 151.7 (+0.3)
+     - 122.8 (+0.2)
+   * - the 1,364 port registers
+     - 200.3 (+0.4)
+     - 148.6 (+0.2)
+     - 120.4 (+0.2)
+
+Scan chains
+~~~~~~~~~~~
+
+Revision 1 has the 16 chains of 1.x with 11,201 flops, six more than 1.x.
+The six new registers of the setup check joined three chains, and every
+other chain holds the same flops in the same order as 1.x's. First and
+last flops and the inversion of every chain are unchanged. Test patterns
+must still be generated again, since the logic changed too.
+``make handoff-feco-chains`` writes the chain file and a table against the
+850 MHz revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Length in 1.x
+     - Length in revision 1
+     - New flops (position from ``scan_in``, counted from 1)
+   * - 9
+     - 724
+     - 726
+     - ``u_cmd.check_busy`` (152), ``u_cmd.check_req[0]`` (590)
+   * - 10
+     - 741
+     - 743
+     - ``u_cmd.check_req[2]`` (199), ``u_cmd.check_req[3]`` (205)
+   * - 11
+     - 748
+     - 750
+     - ``u_cmd.check_req[1]`` (158), ``u_cmd.refused`` (540)
+
+These are the chains of run 16's final build, traced from its routed
+netlist by ``make feco-checks``.

@@ -445,7 +445,8 @@ Registers
    * - 0x01
      - ``ID``
      - R
-     - bits 7:0 ``LANES``, bits 31:16 0xBA5B
+     - bits 7:0 ``LANES``, bits 15:8 revision (0 in 1.x and D1, 1 in
+       revision 1), bits 31:16 0xBA5B
    * - 0x04
      - ``AP_ADDR_LO``
      - RW, command
@@ -464,9 +465,11 @@ Registers
      - bits 11:0 start sequence number, bits 23:16 ``W - 1``
    * - 0x09
      - ``SESSION_CMD``
-     - W, command
-     - bits 7:0 session, bits 15:8 station, bits 19:16 TID (0 to 7), bits
-       25:24 operation: 1 setup, 2 teardown; reads 0
+     - W, command; R
+     - write: bits 7:0 session, bits 15:8 station, bits 19:16 TID (0 to
+       7), bits 25:24 operation (1 setup, 2 teardown). Read: 0 in 1.x and
+       D1. In revision 1, bit 0 is 1 when the last setup was refused
+       (section Commands), other bits 0
    * - 0x20
      - ``NO_SESSION_UPDATES``
      - R
@@ -520,12 +523,66 @@ rises after it has run. A read, or a write of ``SESSION_PARAM``, runs at once.
 
 ``SESSION_CMD`` with operation 1 sets up the session: its map entry (station,
 TID) is written with the session number, its ``WinStart`` and ``W`` are taken
-from ``SESSION_PARAM``, its TID is stored, and its bitmap is cleared.
-Operation 2 tears it down: its map entry and its valid state are cleared.
-Other operation codes, and a TID of 8 to 15, do nothing. Setting up a (station, TID) pair that
+from ``SESSION_PARAM``, its TID is stored, its bitmap is cleared, and it
+becomes valid. Operation 2 tears it down: its map entry and its valid state
+are cleared. Other operation codes, and a TID of 8 to 15, do nothing. Setting up a (station, TID) pair that
 already has a session replaces its map entry, and the earlier session stays
-valid but unreachable; software should tear a session down before it reuses
-its number or its pair. Session 255 works like the others.
+valid but unreachable. Software must tear a session down before it reuses
+its number or its pair.
+
+Session 255 has no byte value of its own, because a byte of 0xFF means no
+session. A setup of session 255 writes 0xFF into its pair's byte and loads
+an owner register with the pair, and a lookup on the owner's pair that
+finds 0xFF reaches session 255. A byte of another session on the owner's
+pair wins the lookup. Any teardown that names the owner's pair clears the
+owner register.
+
+Release 3.0 adds revision 1 of the 850 MHz revision, which reads 1 in
+``ID`` bits 15:8. The 1.x revisions and D1 read 0 there, and do not check a
+setup or a teardown. In revision 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - 1.x and D1
+     - Revision 1
+   * - Setup of a session whose valid bit is set
+     - runs: map byte, window row and bitmap row written
+     - refused: nothing is written, ``reg_ack`` rises as for a command
+       that ran, and ``SESSION_CMD`` reads 1
+   * - Setup of a session that is not valid
+     - runs
+     - runs, and ``SESSION_CMD`` reads 0
+   * - Teardown of session ``s`` naming a pair
+     - clears the pair's byte and the valid state of ``s``
+     - clears the pair's byte only when it holds ``s`` (for ``s`` = 255,
+       only when the owner register names the pair), and always clears
+       the valid state of ``s``. ``SESSION_CMD`` reads 0
+   * - ``SESSION_CMD`` read
+     - 0
+     - the outcome of the last setup or teardown, 0 after a core reset.
+       Writes with other operation codes or TIDs 8 to 15 leave it as it
+       was
+
+For example, let session 12 be valid for station 40 TID 0. A setup of
+session 12 for station 210 TID 0 is refused and ``SESSION_CMD`` reads 1.
+Station 40's MPDUs are still acknowledged in session 12, and station 210's
+count in ``NO_SESSION_UPDATES``. After a teardown of session 12 naming
+station 40 TID 0, ``SESSION_CMD`` reads 0 and the setup for station 210 is
+accepted. A driver should read ``ID``, tear a session down before reusing
+it on either revision, and on revision 1 read ``SESSION_CMD`` after each
+setup.
+
+Revision 1 still relies on the teardown naming the session's own pair. A
+teardown that names another pair clears the session's valid state but
+leaves its own pair's byte pointing at it. That pair's MPDUs then reach an
+invalid session, and their frames carry an entry built from the cleared
+window row. A later setup of the same session number on another pair is
+accepted, since the session is no longer valid, and the old pair's MPDUs
+then set bits in the new pair's bitmap as in 1.x. A teardown of session
+255 naming the owner's pair clears that pair's byte even when it holds
+another session.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -554,6 +611,32 @@ Where requests meet
        lost and the host, reset too, starts afresh.
    * - A user-list beat and a lane's first beat of the same PPDU in one cycle
      - The lane accepts its first beat in a later cycle, once its entry is held.
+   * - A checked setup (revision 1) and a PPDU start
+     - Cannot meet: the check runs while the setup is still pending, and a
+       pending command holds off every PPDU that has not started. The check
+       reads the window row on the bank's frame read port, which is idle
+       then, and the frame never takes that read.
+   * - A checked setup or a guarded teardown (revision 1) and
+       ``core_rst_n``
+     - As for any command: it is lost with the core state, and a request
+       still held runs once on the cleared state, where no session is
+       valid, so a setup is accepted. ``SESSION_CMD`` reads 0 after the
+       reset.
+   * - A checked setup or a guarded teardown (revision 1) and
+       ``reg_rst_n``
+     - As for any command: the core finishes it, refused or run, and the
+       acknowledge is lost. The first access after the reset can read its
+       outcome in ``SESSION_CMD``.
+   * - A teardown naming a pair whose byte holds another session
+       (revision 1)
+     - The byte and the other session are left alone. The valid state of
+       the session named is cleared, and ``SESSION_CMD`` reads 0.
+   * - A teardown of session 255 and the owner register (revision 1)
+     - The named pair's byte is cleared only when the owner register names
+       that pair, whatever the byte holds. A teardown of any session that
+       names the owner's pair clears the owner register, as in 1.x, so a
+       valid session 255 whose owner is cleared this way becomes
+       unreachable.
 
 Test pins
 ---------

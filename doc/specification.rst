@@ -47,6 +47,9 @@ Targets
      - at most 2.5% per rail, block and chip grid together
    * - Timing ECO
      - at most 3% of standard cells touched, no macro or clock-tree cell moved
+   * - Functional ECO (release 3.0)
+     - at most 1% of standard cells changed, no macro or clock-tree cell
+       moved, supply wiring unchanged
    * - Throughput
      - one update per bank every three cycles, one frame beat per cycle
    * - Latency
@@ -767,3 +770,194 @@ D1's placement and tree are 1.x's, every chain has the 1.x order
 issue D1's chains all the same, from its own routed netlist. Scan shift
 through D1's routed netlist is checked in its sign-off and by
 ``make scan-sim-d1``.
+
+Release 3.0
+-----------
+
+Release 3.0 changes the function of the 850 MHz revision by an ECO on its
+signed-off routed layout. The result is a new stepping of that revision,
+which reads 1 in ``ID`` bits 15:8. We call it revision 1 below. The base,
+the 1 GHz revision and D1 do not carry the change, and the frozen RTL stays
+as it is. The patches in ``eco/feco`` are applied to a copy.
+
+Why
+~~~
+
+Software may set up a session number that is still valid without tearing
+it down first. The released block then rewrites the session's window row
+and clears its bitmap, but the map byte of the session's earlier (station,
+TID) pair still holds the session number. MPDUs of the earlier pair then
+set bits in the new pair's bitmap, and the frame acknowledges sequence
+numbers of the new pair that never arrived. The new pair's transmitter
+drops those MPDUs for good. *Bosham-BAS interface* asks software to tear a
+session down before reusing it, but nothing in the block enforces it.
+
+For example, session 10 is set up for station 230 TID 1 and takes MPDUs.
+Without a teardown, session 10 is set up again for station 231 TID 3 with
+the same window. The next MPDUs of station 230 TID 1 still look up
+session 10, and the frame then acknowledges those sequence numbers for
+station 231 TID 3. The bench's stale-setup case is this example.
+
+Function
+~~~~~~~~
+
+In revision 1 a setup of a session whose valid bit is set is refused:
+nothing is written, and ``reg_ack`` rises as for a command that ran. A
+teardown clears the named pair's map byte only when that byte holds the
+session torn down (for session 255, only when the owner register names the
+pair), and always clears the session's valid state. ``SESSION_CMD`` reads
+back the outcome of the last setup or teardown, with bit 0 set when a setup
+was refused, and ``ID`` bits 15:8 carry the revision. *Bosham-BAS
+interface* (section Commands) gives the rules of both revisions in full.
+A reset of either domain in the middle of a checked setup or a guarded
+teardown ends as it does in the middle of any other command: the command
+is finished or dropped as a whole.
+
+How the check works
+~~~~~~~~~~~~~~~~~~~
+
+A setup first reads the session's window row through its bank's frame read
+port. That port is idle while a command runs, because a command runs only
+once every started PPDU has sent its frame. The command engine raises its
+own read request (``check_req``) beside the assembler's, and the top level
+steers the bank's read row to the command's row while ``check_busy`` is
+high. The valid bit is taken from the window SRAM's read data at the top
+level in the cycle that ``rd_valid`` marks. If it is set, the engine
+refuses the setup and goes on to acknowledge. Otherwise it runs the setup
+as before. The assembler now takes only the reads that it asked for
+(``land = rd_valid && wait_valid``), so the check's read never reaches the
+frame. ``bas_bank`` and its three-cycle loop are unchanged (*Bosham-BAS
+design review*, row F1). A checked setup takes a few more core cycles than
+before, while the command is still pending, so a PPDU that has not started
+still waits for it.
+
+The teardown guard sits in the map. A teardown already reads the row from
+copy A to merge the new byte, so the map compares the named byte with the
+session torn down and writes the row into both copies only when they match.
+For session 255, whose byte value means "no session", the owner register
+decides instead.
+
+Making the change on the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.x layout holds no spare cells, so this is an all-layer ECO: new
+cells are placed in the rows, wires are routed again on M1 to M7, and the
+rows are filled again. A metal-only change would have needed spare cells,
+and spare flops on the clock tree and the scan chains, placed before
+routing. The rules are those of the timing ECO with a tighter budget: at
+most 1% of the start's 56,482 standard cells may change (564), macros,
+ports, the clock tree's cells and the supply wiring on M1 to M9 stay as
+they are, and the six new registers hang on existing clock leaf nets.
+
+The steps are make targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Step
+   * - ``feco-src``
+     - applies the patches of ``eco/feco`` to a copy of the frozen RTL,
+       model, bench and tests in ``build/feco/src``
+   * - ``feco-synth``
+     - synthesizes the patched RTL with the frozen settings into the
+       reference netlist (50,860 cells)
+   * - ``feco-diff``
+     - compares the start (the 850 MHz revision's layout) with the
+       reference on random words, lists the points whose function differs
+       and writes the edit: pins moved where a start cell already gives
+       the new function, and the rest copied from the reference. The edit
+       is checked on every point on fresh words
+   * - ``feco``
+     - patch, route, repair and finish on the start's database
+       (``flow/feco``): new cells are placed next to the cells they
+       connect to and legalized with every start cell locked, each new
+       register takes the clock leaf and scan enable of a register of its
+       clock gate and joins the nearest chain of its domain, the touched
+       nets are routed again, and setup at SS and hold at FF are repaired
+       in rounds on extracted wires
+   * - ``feco-checks``
+     - the project's checks of the result (below)
+
+The changed points are found on random words. In half of the words each
+register bus holds 0 to 15, because the differences in the command engine
+need the ``SESSION_CMD`` and ``ID`` decodes, which uniform words hit about
+once in 16,000. The idle values in ``eco/feco/idle.txt`` pair the start's
+nets with the reference's where the patch is inactive. They assume that the
+assembler's ``wait_valid`` follows the banks' ``rd_valid``, which holds in
+the released block, and they only steer the pairing. The formal points
+check and the equivalence check stand behind the edit.
+
+Changed points
+~~~~~~~~~~~~~~
+
+The comparison lists 657 points (``eco/feco/points.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - Count
+     - Cause
+   * - ``u_ba_asm.u_packer.slot[0..1][*]``, ``count[1:0]``,
+       ``head_valid``
+     - 571
+     - the assembler's masked push (568 slot registers)
+   * - Window and bitmap SRAMs of the four banks: ``addr_in[5:0]`` and
+       ``ce_in``
+     - 56
+     - the check's read on the frame read port
+   * - ``u_bank[*].u_pipe.rd_valid_q`` and the enable of each bank's
+       clock gate
+     - 8
+     - the check's read request
+   * - ``u_cmd``: ``state[2:0]``, ``cmd_pending``, ``map_cmd_valid``,
+       ``bank_cmd_valid[3:0]``, ``x_ack``, ``x_rdata[0]``
+     - 11
+     - the check state, the refusal and the read-back
+   * - ``u_map.g_copy[0..1]``: ``ce``, ``we``
+     - 4
+     - the teardown guard
+   * - ``u_reg_port.reg_rdata[8]``
+     - 1
+     - the revision in ``ID``
+   * - New: ``u_cmd.check_req[3:0]``, ``check_busy``, ``refused``
+     - 6
+     - the check and the read-back
+
+Figures
+~~~~~~~
+
+From run 16, on the 850 MHz revision's layout at 1176.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Logic edit
+     - 210 cells added (6 registers), 81 removed, 115 pins moved
+   * - Layout
+     - 121 start pins rewired, no start cell moved, new cells at most
+       2.98 um from their targets, 524 nets routed again with no router
+       marker
+   * - Repair
+     - one round for slew, load and hold: 21 buffers added, 2 cells resized
+   * - Changed instances
+     - 314 of 56,482 (0.56%: 231 added, 81 removed, 2 resized), limit 564
+   * - Setup / hold, flow
+     - +87.5 ps / +11.9 ps
+   * - Setup / hold, sign-off
+     - +94.9 ps / +11.5 ps, SIGNOFF PASS
+   * - Insertion delay, SLVT share
+     - 251.3 ps latest at SS, 0.29%
+   * - Mean clock arrival against the 850 MHz revision, SS / TT / FF
+     - +0.4 / +0.3 / +0.2 ps over all registers, +0.4 / +0.2 / +0.2 ps
+       over the 1,364 port registers
+   * - Scan
+     - 16 chains, 11,201 flops, chains 9, 10 and 11 two flops longer
+   * - Equivalence with the reference netlist
+     - EQUIVALENT
+
+The supply wiring on M1 to M7 (73,171 shapes) equals the start's, and the
+macros and the 786 clock-tree cells are unchanged.

@@ -55,6 +55,29 @@ revision of the statement of work:
        (release 2.0: ``5fb7615b1e45b3b4...``)
      - ``signoff/bosham_bas_d1.toml``
 
+Release 3.0 adds revision 1 of the 850 MHz revision, made by a functional
+ECO on that revision's routed layout. It is a stepping of the 850 MHz
+revision, with the same outline, pins and period, and it reads 1 in ``ID``
+bits 15:8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core period
+     - How it is made
+     - Netlist SHA-256
+     - Sign-off configuration
+   * - ECO, 850 MHz, revision 1
+     - 1176.5 ps
+     - ``make feco``: the patches of ``eco/feco`` on a copy of the frozen
+       RTL, synthesized into a reference netlist, and the logic difference
+       applied to the 850 MHz revision's routed database by the stages of
+       ``f31bca8`` (run 16); 314 changed instances
+     - ``d40fb9bd3d44d3214922e2425866c8599011e6733a7c909fd7cb27cbea1b0b6f``
+       (reference netlist ``b0de3bef6a2cb8eb...``)
+     - ``signoff/bosham_bas_feco.toml``
+
 The ECO stage of commit ``4623305`` built both ECO databases. A clean
 checkout of ``c809bf8`` rebuilds the three netlists and DEFs byte for byte,
 and since that commit the GDS too, which is now written without dates
@@ -89,6 +112,36 @@ round tables, with the flow's own figures, are in the run records.
 Open items
 ----------
 
+- **Revision 1's changed points come from random words.** The comparison
+  of the 850 MHz layout with the reference netlist simulates both on
+  random words, with each register bus at 0 to 15 in half of them. The
+  first build, on uniform words, missed nine registers (the setup check's
+  six and two state bits, and ``reg_rdata[8]`` of ``ID``), which sign-off's
+  equivalence check then found (run 16). The edit rests on the formal
+  points check (start and final differ at exactly the 657 listed points)
+  and on the equivalence of the final netlist with the reference, not on
+  the words. The idle values assume that the assembler's ``wait_valid``
+  follows the banks' ``rd_valid``, which holds in the released block, and
+  only help pair the nets.
+- **Revision 1 relies on the teardown naming the right pair.** A teardown
+  that names another pair clears the session's valid state but leaves its
+  own pair's byte pointing at it. That pair's frames then carry an entry
+  built from the cleared window row, and a later setup of the same number
+  on another pair is accepted, so stale acknowledgements can return. A
+  teardown of session 255 naming the owner's pair clears that pair's byte
+  even when it holds another session, as specified. Both were found while
+  the tests were written, and both are left to software (*Bosham-BAS
+  interface*, section Commands).
+- **Bench patches of release 3.0.** The unit-bench patches go beyond the
+  ``ID`` and ``SESSION_CMD`` values: the command engine's bench answers
+  the new check ports with a responder and gains monitors, and the map's
+  bench follows the teardown rule. Each patch gives its reasons at its
+  head. The released race cases of the ``commands`` run now tear session 5
+  down first, so that the racing setup is accepted and stays a command
+  that changes the frame (*Bosham-BAS design review*, row F2).
+- **Release 3.0 is not yet released.** Revision 1's hand-off views of its
+  final build and the release run over the five configurations remain
+  (run 17).
 - **D1 at the 1 GHz workload.** D1 has no 1 GHz revision, but its grid
   drops 1.2557% on VDD and 1.2317% on VSS at the landing at that
   workload's power, just over the 1.25% on VDD (run 14). Two grids that cut M8 back from the
@@ -160,6 +213,13 @@ layouts and hand-off files byte for byte those of release 1.2 and D1's
 those of run 12, and every project check passed but D1's clock arrival
 (run 13).
 
+Release 3.0 is in preparation. Run 16 made revision 1 of the 850 MHz
+revision by a functional ECO on its routed layout (231 cells added, 81
+removed, 2 resized), proved its points and its equivalence with the
+patched RTL's reference netlist, and left the clock arrival within
+0.4 ps. Its sign-off with ``--record`` gave SIGNOFF PASS (29 checks,
++94.9 ps of setup, +11.5 ps of hold).
+
 Release 2.1 (``0481d84``) matches D1's clock arrival to 1.x's with the SLVT
 flavour of the trunk's second clock buffer, and splits D1's drop by layer
 (run 14). Its release run signed off the four configurations from a clean
@@ -199,6 +259,9 @@ single process. Figures:
   machine out of memory (run 09), so ``make signoff`` now runs two.
 - Release 1.0, two revisions, from a clean checkout of ``d874041``:
   35 min 46 s, largest process 11.7 GB.
+- The sign-off of revision 1 alone with ``--record`` (run 16): 25 min 47 s
+  under GNU time, on a build made beforehand. The sign-off of the first
+  build took 21 min 39 s before it failed.
 - ``.ci/run`` on a clean clone of ``bb17c6a``: 9 min 37 s, 16 of 16 steps.
 - ``.ci/run`` on a clean clone of ``0481d84``: 9 min 00 s, 16 of 16 steps.
 - ``.ci/run`` on a clean clone of ``b940995``: 9 min 34 s, 16 of 16 steps.
@@ -218,3 +281,9 @@ next to their pins, the map copies and the four banks' SRAMs stand in rows
 along the north and south edges with the bank logic in the channels
 between them, the counters and crossbar fill the middle, and the assembler
 lies in the east next to the user-list and block-ack pins.
+
+``make image-feco`` draws ``doc/images/feco_changes.png`` from revision 1's
+final DEF and the cell lists of ``make feco-eco-check``: every standard
+cell as a grey density, the ten SRAMs, and the cells that the functional
+ECO added (coloured by unit), resized and removed (at their start places)
+as marks far larger than the cells (run 16).

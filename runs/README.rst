@@ -162,3 +162,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - 16,792 (1.x), 16,794 (D1)
+   * - ``16_functional_eco.rst`` (functional ECO of the 850 MHz revision for release 3.0: a setup of a valid session is refused, the teardown is guarded; all layers, 314 cells changed)
+     - GDS, project checks, whole sign-off with ``--record``
+     - +87.5 at 850 MHz (flow); sign-off +94.9 ps
+     - 0
+     - +11.9 (sign-off +11.5 ps)
+     - not reported (incremental route of 524 nets)
+     - 0
+     - 16,810
