@@ -796,7 +796,7 @@ Hand-off views
 ``build/feco/handoff_work/``. Its timing views, netlist and parasitics are
 its own. Its abstract is the 850 MHz revision's: ``make handoff-feco-lef``
 compares the two pin by pin and shape by shape, and found no difference
-(``PASS no differences``, run 16, on the views of that run's first build),
+(``PASS no differences``, run 16, on the views of the final build),
 so the chip's floorplan and routing need no change.
 
 The mean ``core_clk`` arrival moves by less than half a picosecond against

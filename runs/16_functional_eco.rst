@@ -326,13 +326,13 @@ Before and after
 Hand-off
 --------
 
-``make handoff-feco`` wrote the views into ``build/feco/handoff`` from the
-first build, before the final build was made. Its
-abstract matched the 850 MHz revision's (``make handoff-feco-lef``:
-``PASS no differences``), and the chain file there is that build's
-(chains 8 to 11 one or two flops longer). The views and the chain table
-of the final build were not made in this run. The chain lengths above come
-from the trace of the final netlist by ``make feco-checks``.
+``make handoff-feco`` first wrote the views from the first build, and
+was run again on the final build (``make handoff-feco handoff-feco-chains
+handoff-feco-lef``). The final views' abstract equals the 850 MHz
+revision's (``PASS no differences``), the hand-off check and the SDC
+slack check pass, and the chain file traces 16 chains of 11,201 flops,
+all of which shift; chains 9, 10 and 11 hold 726, 743 and 750 flops (two
+more each), and chain 8 keeps its 735.
 
 What failed or went unchecked
 -----------------------------
