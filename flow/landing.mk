@@ -39,8 +39,8 @@ define landing_rule
 ir-landing-$(call landing_name,$(1),$(2)):
 	$$(SIGNOFF) run signoff/landing/$(call landing_name,$(1),$(2)).toml --only ir -j $(LANDING_JOBS) \
 	  --out $(LANDING_OUT)/$(call landing_name,$(1),$(2)) > $(LANDING_OUT)/$(call landing_name,$(1),$(2)).log 2>&1; \
-	  status=$$?; tail -n 3 $(LANDING_OUT)/$(call landing_name,$(1),$(2)).log; \
-	  test $$status -eq 0 || { test $$status -eq 1 && tail -n 1 $(LANDING_OUT)/$(call landing_name,$(1),$(2)).log \
+	  status=$$$$?; tail -n 3 $(LANDING_OUT)/$(call landing_name,$(1),$(2)).log; \
+	  test $$$$status -eq 0 || { test $$$$status -eq 1 && tail -n 1 $(LANDING_OUT)/$(call landing_name,$(1),$(2)).log \
 	    | grep -q '^SIGNOFF FAIL .* failed: ir; not run'; }
 endef
 $(foreach rev,$(LANDING_REVISIONS),$(foreach pitch,$(LANDING_PITCHES),$(eval $(call landing_rule,$(rev),$(pitch)))))

@@ -271,6 +271,25 @@ lane's TID compare. The record check had no earlier figures of this
 configuration to compare with, and the run wrote its 18 figures into
 ``runs/signoff.csv``.
 
+Landing
+-------
+
+``make ir-landing-feco`` fed the final build at the chip's landing points
+on the M9 pins (the 850 MHz revision's points, since the grid is
+unchanged). At the landing pitch of 43.2 um the drop is 2.26% on VDD and
+2.16% on VSS, as run 10 read for the 850 MHz revision (2.26% / 2.16%); at
+twice the pitch it is 3.02% / 3.38% (run 10: 3.02% / 3.38%). Both peaks
+lie at bank 1's window SRAM::
+
+    PASS  ir           2 of 2 items passed, 777 s
+    fail drop/VDD: 3.0173 % (at most 2.5), 21.1 mV at u_bank[1].u_window.u_ram (133.567, 148.944)
+    fail drop/VSS: 3.3764 % (at most 2.5), 23.6 mV at u_bank[1].u_window.u_ram (133.567, 148.56)
+
+The first line is the 43.2 um run, the others the 86.4 um run. The target
+reported an error for both runs, because the rule lost the runs' exit
+status to make (``status=$?`` became make's own ``$?``); the rule now
+keeps it, and the runs' results were read from their own logs.
+
 Before and after
 ----------------
 

@@ -57,7 +57,7 @@ databases.
 | Port-register skew | <= 30 ps | 12.9 ps (09) | 12.9 ps (09) | 12.8 ps (16) | 12.9 ps (09) | 12.5 ps (14) |
 | SLVT share of standard cells | <= 32% | 0.29% (09) | 0.29% (09) | 0.29% (16) | 1.61% (09) | 0.29% (14) |
 | Static IR drop, VDD / VSS, fed over the whole M9 pins (sign-off) | <= 2.5% per rail | 1.95% / 1.87% (09) | 2.00% / 1.92% (09) | 2.00% / 1.92% (16) | 2.26% / 2.17% (09) | not run; D1 is signed off at the landing |
-| Static IR drop, VDD / VSS, landed every 43.2 um on the M9 pins | <= 2.5% per rail, block and chip together | 2.20% / 2.10% (10) | 2.26% / 2.16% (10) | not run | **2.54%** / 2.43% (10) | 1.11% / 1.09% (14), limit 1.25% for the block alone |
+| Static IR drop, VDD / VSS, landed every 43.2 um on the M9 pins | <= 2.5% per rail, block and chip together | 2.20% / 2.10% (10) | 2.26% / 2.16% (10) | 2.26% / 2.16% (16) | **2.54%** / 2.43% (10) | 1.11% / 1.09% (14), limit 1.25% for the block alone |
 | Outline | 1.25 tall to wide, 52% | 1.249, core 157.356 x 196.56 um, 52.4% at the floorplan (06) | same layout | same outline | same outline | same outline |
 | Die area | <= 32,500 um2 | 32,477 um2 (06) | same | same | same | same |
 | Synthesized cells | about 51,000, at most 102,000 | 50,779 at `LANES` = 8 (06) | same netlist | 50,850 in the reference netlist, by sign-off's count (16) | same synthesis | same netlist |
