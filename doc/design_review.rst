@@ -397,13 +397,16 @@ keep every released case.
      - Fix
      - Test or run
    * - F1
-     - The valid bit must be read before anything is written. A read
-       through ``bas_bank``'s command path changes its SRAM enable, address
-       and write-operand registers, which the command and the update share,
-       and so most of each bank's logic and its three-cycle loop. The first
-       patch read through the frame read port and masked the assembler's
-       read data at the top level on ``rd_valid``: 303 cells added and 248
-       removed in the trial, 551 of the 564.
+     - The first plan refused inside the bank: read the row, and write only
+       when the valid bit is clear. In ``bas_bank`` the command and the
+       update share the SRAM enable, address and write-operand registers,
+       so their next state and their fan-in (offset subtractor, window
+       compare, slide arithmetic) would be replaced: about 75 cells a bank
+       for the enables alone, counted removed and added, some 600 over
+       four banks against the 564 of 1%. A first patch through the frame
+       read port that masked the assembler's ``rd_valid`` at the top level
+       still came to 303 cells added and 248 removed in the trial, 551 of
+       the 564.
      - serious
      - ``bas_bank`` is untouched. The check reads the window row through
        the frame read port, idle while a command runs, and takes the valid
@@ -433,7 +436,7 @@ keep every released case.
        expectation fails. The bench checks frames against the model, which
        shares a stale map byte with the block, so the stale setup would
        pass on the released RTL.
-     - serious
+     - minor
      - ``ID`` expectations are patched in the bench, the four-state reset
        bench and the model's self-test, and ``+revision=0`` gives the
        released values. The command engine's and the map's unit benches
@@ -450,7 +453,7 @@ keep every released case.
        second teardown of 10 naming the pair clears 20's byte, and 20's
        MPDUs are no longer acknowledged. The same holds when 10 is left
        valid and unreachable under 20 and then torn down.
-     - serious
+     - minor
      - The map writes the teardown's row only when the named byte holds
        the session torn down, or for session 255 when the owner register
        names the pair.
