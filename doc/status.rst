@@ -213,7 +213,9 @@ layouts and hand-off files byte for byte those of release 1.2 and D1's
 those of run 12, and every project check passed but D1's clock arrival
 (run 13).
 
-Release 3.0 is in preparation. Run 16 made revision 1 of the 850 MHz
+Release 3.0 is commit ``21b1abe``: the five configurations SIGNOFF PASS with
+``--release`` from a clean checkout, the 1.x and D1 layouts and hand-off
+files unchanged from release 2.1 (run 17). Run 16 made revision 1 of the 850 MHz
 revision by a functional ECO on its routed layout (231 cells added, 81
 removed, 2 resized), proved its points and its equivalence with the
 patched RTL's reference netlist, and left the clock arrival within

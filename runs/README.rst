@@ -170,3 +170,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - not reported (incremental route of 524 nets)
      - 0
      - 16,810
+   * - ``17_release_3_0.rst`` (release 3.0 at ``21b1abe``: the five configurations with ``--release`` from a clean checkout, 2 h 19 min 32 s)
+     - GDS, hand-off views, whole sign-off of five configurations
+     - unchanged (runs 09, 14 and 16)
+     - 0
+     - unchanged (runs 09, 14 and 16)
+     - 0
+     - 0
+     - unchanged

@@ -86,7 +86,7 @@ in full.
 
 ## Status
 
-Release 3.0 is in preparation. Run 16 made revision 1 of the 850 MHz
+Release 3.0 (`21b1abe`, run 17) signs off five configurations. Run 16 made revision 1 of the 850 MHz
 revision by a functional ECO on its signed-off routed layout. A setup of a
 session that is still valid used to rewrite the session while the map byte
 of its earlier (station, TID) pair still pointed at it, so the frame
@@ -192,6 +192,16 @@ Releases are marked by commit; the repository carries no tags.
   with the 1.x layouts and hand-off files byte for byte those of release
   1.2 (run 15). Later
   commits change documents only. Open: the items under Status.
+- **3.0, commit `21b1abe`**: adds revision 1 of the 850 MHz revision, a
+  functional ECO of its routed layout that refuses a setup of a valid
+  session, guards the teardown, reads the outcome back in `SESSION_CMD`
+  and carries the revision in `ID` (run 16), with its hand-off views. The
+  five configurations SIGNOFF PASS with `--release` from a clean checkout
+  of that commit, 2 h 19 min 32 s, largest process 10.8 GB, every project
+  check passing, with the 1.x and D1 layouts and hand-off files byte for
+  byte those of release 2.1 (run 17). Later commits change documents, the
+  tools table and the `ir-landing` rule's exit status, which `make signoff`
+  does not use.
 
 ## Building and testing
 
