@@ -1,4 +1,69 @@
-# Functional ECO of the 850 MHz revision (release 3.0)
+# Functional ECO: revision 1 of the 850 MHz revision (release 3.0), or of
+# derivative D1 with DERIVATIVE=d1 (release 3.1)
+
+# Start and folders
+# The start is named once, as a stem whose .odb, .def and .v lie in one
+# folder, with the parasitics of the same wires. The folder's stage stamp
+# must name the selected layout and the stage that wrote it, so that a start
+# of the other revision stops every rule that reads it. The patched sources
+# and the reference synthesis are shared by both revisions; the edit, the
+# layout stages, the checks and the hand-off views are each revision's own.
+ifeq ($(DERIVATIVE),d1)
+FECO_START := $(BUILD)/$(TOP)_d1/final/$(TOP)
+FECO_START_SPEF = $(patsubst %/final/$(TOP),%/hold/$(TOP),$(FECO_START)).spef
+FECO_START_STAGE := flow/6_finish.tcl
+FECO_START_LABEL := derivative d1
+FECO_LAYOUT_DIR := $(BUILD)/feco_d1
+else
+FECO_START := $(BUILD_TOP)/eco/$(TOP)
+FECO_START_SPEF = $(FECO_START).spef
+FECO_START_STAGE := flow/eco.tcl
+FECO_START_LABEL := 850 MHz revision
+FECO_LAYOUT_DIR := $(BUILD)/feco
+endif
+FECO_START_DB = $(FECO_START).odb
+FECO_START_DEF = $(FECO_START).def
+
+.PHONY: feco-start-check feco-start-check-bad
+
+# $(1): start stem
+define feco_start_check
+	python3 scripts/check_feco_start.py --start $(1) --spef $(FECO_START_SPEF) --stage $(FECO_START_STAGE) \
+	  $(if $(DERIVATIVE),--derivative $(DERIVATIVE))
+endef
+
+feco-start-check:
+	$(call feco_start_check,$(FECO_START))
+
+# Each revision's start is refused by the other's rules. The cases are the
+# inputs of both starts' stage stamps, given the stamp's first line here, with
+# one-line stand-ins for their files.
+FECO_START_CASES := tests/cases/feco_start
+FECO_START_BAD := $(BUILD)/feco_start_bad
+feco-start-check-bad:
+	rm -rf $(FECO_START_BAD)
+	set -e; for start in eco d1; do \
+	  mkdir -p $(FECO_START_BAD)/$$start/final $(FECO_START_BAD)/$$start/hold; \
+	  { echo "$(PNR) $(FLOW_HOME)$$(test $$start = d1 && echo ' derivative d1')"; cat $(FECO_START_CASES)/$$start.sha256; } \
+	    > $(FECO_START_BAD)/$$start/final/inputs.sha256; \
+	  for ext in odb def v spef; do echo "$$start" > $(FECO_START_BAD)/$$start/final/$(TOP).$$ext; done; \
+	  cp $(FECO_START_BAD)/$$start/final/$(TOP).spef $(FECO_START_BAD)/$$start/hold/$(TOP).spef; \
+	done
+	$(SUBMAKE) --no-print-directory feco-start-check DERIVATIVE=d1 FECO_START=$(FECO_START_BAD)/d1/final/$(TOP) \
+	  > $(FECO_START_BAD)/d1_good.txt
+	$(SUBMAKE) --no-print-directory feco-start-check DERIVATIVE= FECO_START=$(FECO_START_BAD)/eco/final/$(TOP) \
+	  > $(FECO_START_BAD)/eco_good.txt
+	! $(SUBMAKE) --no-print-directory feco-start-check DERIVATIVE=d1 FECO_START=$(FECO_START_BAD)/eco/final/$(TOP) \
+	  > $(FECO_START_BAD)/eco_given_to_d1.txt 2>&1
+	grep '^FAIL start of derivative d1: .* names no derivative' $(FECO_START_BAD)/eco_given_to_d1.txt
+	! $(SUBMAKE) --no-print-directory feco-start-check DERIVATIVE= FECO_START=$(FECO_START_BAD)/d1/final/$(TOP) \
+	  > $(FECO_START_BAD)/d1_given_to_eco.txt 2>&1
+	grep '^FAIL start of the 850 MHz revision: .* names derivative d1' $(FECO_START_BAD)/d1_given_to_eco.txt
+	rm $(FECO_START_BAD)/d1/final/$(TOP).v
+	! $(SUBMAKE) --no-print-directory feco-start-check DERIVATIVE=d1 FECO_START=$(FECO_START_BAD)/d1/final/$(TOP) \
+	  > $(FECO_START_BAD)/d1_no_netlist.txt 2>&1
+	grep '^FAIL start files: missing .*/d1/final/$(TOP).v' $(FECO_START_BAD)/d1_no_netlist.txt
+
 
 # The patched sources: a copy of the frozen RTL, model, bench and tests with
 # every patch of eco/feco applied. The copy is made again whenever a patch or
@@ -39,15 +104,14 @@ feco-synth: feco-src
 	$(SUBMAKE) --no-print-directory synth SYNTH_DIR=$(FECO_SYNTH_DIR) RTL="$(FECO_RTL)"
 
 # The logic change: the start layout against the reference netlist
-FECO_START_DEF ?= $(BUILD_TOP)/eco/$(TOP).def
-FECO_DIFF_DIR := $(FECO_DIR)/diff
+FECO_DIFF_DIR := $(FECO_LAYOUT_DIR)/diff
 FECO_EDITS_OUT := $(FECO_DIFF_DIR)/edits.tcl
 FECO_DIFF_LIBS := $(SYNTH_LVT_LIBS) $(SYNTH_SLVT_LIBS) $(call vt_libs,RVT) $(SYNTH_MACRO_LIBS)
 FECO_DIFF = python3 scripts/eco_patch.py --start $(FECO_START_DEF) --reference $(FECO_REFERENCE) \
   $(addprefix --lib ,$(FECO_DIFF_LIBS)) --idle eco/feco/idle.txt --words 16384 --hold scan_en --skip-port 'scan_out*'
 
 feco-diff: feco-synth
-	test -s $(FECO_START_DEF)
+	$(call feco_start_check,$(FECO_START))
 	mkdir -p $(FECO_DIFF_DIR)
 	@{ sha256sum $(FECO_START_DEF) $(FECO_REFERENCE) eco/feco/idle.txt scripts/eco_patch.py; } > $(FECO_DIFF_DIR)/inputs.sha256.new
 	@if cmp -s $(FECO_DIFF_DIR)/inputs.sha256.new $(FECO_DIFF_DIR)/inputs.sha256 && test -s $(FECO_EDITS_OUT); then \
@@ -65,6 +129,7 @@ feco-diff: feco-synth
 
 # Bad case: one pin move of the edit left out must be found on the check's words
 feco-diff-bad: feco-synth
+	$(call feco_start_check,$(FECO_START))
 	mkdir -p $(FECO_DIFF_DIR)/bad
 	! $(FECO_DIFF) --break-edit 1 --attempts 1 --edits $(FECO_DIFF_DIR)/bad/edits.tcl --points $(FECO_DIFF_DIR)/bad/points.txt \
 	  --report $(FECO_DIFF_DIR)/bad/report.txt > $(FECO_DIFF_DIR)/bad/diff.log 2>&1
@@ -95,7 +160,16 @@ feco-xprop: feco-src
 feco-model-test: feco-src
 	bash tests/feco/run_model_test.sh
 
-# The revision's design description and bench, as sign-off takes them
+# Each revision's design description and bench, as sign-off takes them
 SIGNOFF_FECO_CONFIG := signoff/$(TOP)_feco.toml
+SIGNOFF_D1_FECO_CONFIG := signoff/$(TOP)_d1_feco.toml
+.PHONY: feco-bench-d1 feco-checks-bad-d1
 feco-bench: feco-src
 	$(SIGNOFF) run $(SIGNOFF_FECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/feco_bench_ci
+
+feco-bench-d1: feco-src
+	$(SIGNOFF) run $(SIGNOFF_D1_FECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/d1_feco_bench_ci
+
+# The bad cases of revision 1 of D1's own checks
+feco-checks-bad-d1:
+	$(SUBMAKE) --no-print-directory feco-checks-bad DERIVATIVE=d1

@@ -1,11 +1,9 @@
-# Functional ECO of release 3.0: the logic patch applied to a routed layout
+# Functional ECO: the logic patch applied to a routed layout
 
-# The start is read and never built from here, so that no rule of the revision
-# it comes from can run: its content enters the patch stamp, and a missing
-# start stops the stage.
-FECO_START_DB ?= $(BUILD_TOP)/eco/$(TOP).odb
-FECO_EDITS ?= $(BUILD)/feco/diff/edits.tcl
-FECO_LAYOUT_DIR ?= $(BUILD)/feco
+# The start (flow/feco.mk) is read and never built from here, so that no rule
+# of the layout it comes from can run: its content enters the patch stamp, and
+# a missing or mismatched start stops the stage.
+FECO_EDITS := $(FECO_EDITS_OUT)
 FECO_SDC ?= constraints/$(TOP)_func_eco.sdc
 FECO_PLACE_REACH ?= 5
 FECO_PERIOD_PS ?= 1176.5
@@ -56,7 +54,7 @@ feco-settings:
 $(FECO_PATCH_DIR)/settings.txt $(FECO_REPAIR_DIR)/settings.txt: feco-settings ;
 
 $(FECO_PATCH_DIR)/inputs.sha256: $(FECO_PATCH_INPUTS) layout-inputs
-	@test -s $(FECO_START_DB) || { echo "missing start database $(FECO_START_DB)"; exit 1; }
+	$(call feco_start_check,$(FECO_START))
 	$(call stamp,$@,$(FECO_START_DB) $(FECO_PATCH_INPUTS))
 
 $(FECO_ROUTE_DIR)/inputs.sha256: $(FECO_ROUTE_INPUTS) layout-inputs
@@ -71,12 +69,24 @@ $(FECO_FINAL_DIR)/inputs.sha256: $(FECO_FINAL_INPUTS) layout-inputs
 $(FECO_PATCH_DB): $(FECO_PATCH_DIR)/inputs.sha256
 	$(call layout_stage,$(FECO_PATCH_DIR),flow/feco/1_patch.tcl,START_DB=$(FECO_START_DB) FECO_EDITS=$(FECO_EDITS) \
 	  FECO_PLACE_REACH=$(FECO_PLACE_REACH))
+	@echo "Start of $(FECO_START_LABEL): $(FECO_START_DB)"
 	grep -E '^(Start|Edits|New cells|No room|Start cells moved|  |Scan|Patch|Nets to route)' $(FECO_PATCH_DIR)/1_patch.log
 
 $(FECO_ROUTE_DB): $(FECO_ROUTE_DIR)/inputs.sha256
 	$(call layout_stage,$(FECO_ROUTE_DIR),flow/feco/2_route.tcl,$(FECO_ENV) PATCH_DB=$(FECO_PATCH_DB) \
 	  TOUCHED_NETS=$(FECO_PATCH_DIR)/touched_nets.txt)
-	grep -E '^(Nets to route|Detailed route stopped|Router markers)' $(FECO_ROUTE_DIR)/2_route.log
+	grep -E '^(Nets to route|Global route|Detailed route stopped|Router markers)' $(FECO_ROUTE_DIR)/2_route.log
+
+# Global route of the touched nets alone, judged before any detailed routing:
+# overflow, and the nets that run over or beside the SRAMs, by layer
+FECO_GLOBAL_DIR := $(FECO_LAYOUT_DIR)/route_global
+.PHONY: feco-route-global
+feco-route-global: $(FECO_PATCH_DB)
+	mkdir -p $(FECO_GLOBAL_DIR)
+	$(call layout_stage,$(FECO_GLOBAL_DIR),flow/feco/2_route.tcl,$(FECO_ENV) PATCH_DB=$(FECO_PATCH_DB) \
+	  TOUCHED_NETS=$(FECO_PATCH_DIR)/touched_nets.txt GLOBAL_ONLY=1)
+	grep -E '^(Nets to route|Global route)' $(FECO_GLOBAL_DIR)/2_route.log
+	python3 scripts/global_route_layers.py $(FECO_GLOBAL_DIR)/touched_global.txt --nets $(FECO_GLOBAL_DIR)/touched_sram_nets.txt
 
 $(FECO_REPAIR_DB): $(FECO_REPAIR_DIR)/inputs.sha256
 	$(call layout_stage,$(FECO_REPAIR_DIR),flow/feco/3_repair.tcl,$(FECO_ENV) ROUTE_DB=$(FECO_ROUTE_DB) \

@@ -42,6 +42,55 @@ foreach name $names {
 puts "Nets to route again: [llength $names], $destroyed wires taken out"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
+# Touched nets at global route
+# The router refuses a route with overflow, so reaching this point means none.
+# The nets whose pins span an SRAM footprint or the 5 um beside it run
+# through the dense straps of a derivative's grid, and their global routes
+# are reported by layer before any detailed routing.
+set dbu [$block getDefUnits]
+set near [expr {5 * $dbu}]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] \
+      [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
+  }
+}
+set sram_nets {}
+foreach name $names {
+  set net [$block findNet $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  foreach box $sram_boxes {
+    lassign $box x0 y0 x1 y1
+    if {[lindex $xs end] >= $x0 && [lindex $xs 0] <= $x1 && [lindex $ys end] >= $y0 && [lindex $ys 0] <= $y1} {
+      lappend sram_nets $name
+      break
+    }
+  }
+}
+report_wire_length -net $names -global_route -verbose -file $reports/touched_global.txt
+puts "Global route: no overflow; [llength $sram_nets] of [llength $names] touched nets span an SRAM or the 5 um beside it"
+if {[info exists ::env(GLOBAL_ONLY)]} {
+  set out [open $reports/touched_sram_nets.txt w]
+  puts $out [join $sram_nets \n]
+  close $out
+  exit 0
+}
+
 # Detailed route
 # On a routed block the router can stop with DRT-1231, a pin that it finds no
 # way into, on a net that the patch did not touch. That net's wire is then

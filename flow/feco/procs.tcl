@@ -92,10 +92,11 @@ proc frozen_facts {block} {
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
         if {[$shape isVia]} {
-          set layer [[$shape getBlockVia] getName]
-          if {$layer eq "NULL"} {
-            set layer [[$shape getTechVia] getName]
+          set via [$shape getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$shape getTechVia]
           }
+          set layer [$via getName]
         } else {
           set layer [[$shape getTechLayer] getName]
         }
