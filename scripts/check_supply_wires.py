@@ -3,7 +3,8 @@
 
 Every shape of the VDD and VSS special nets on the given metal layers, and
 every via between two of them, must be in both files at the same place, with
-the same width, shape type and via. A shape only in the second file is added,
+the same width, shape type and via; a via is defined in the DEF or, as a fixed
+via, in the technology LEF. A shape only in the second file is added,
 one only in the first is removed, and a removed shape that reappears
 elsewhere with the same net, layer, width and type is counted as moved. A
 missing section or net, an undefined via or a line that is not understood
@@ -68,6 +69,28 @@ def read_def(path):
     if nets is None:
         raise DefError(f"{path}: no SPECIALNETS section")
     return units, vias, nets
+
+
+def lef_vias(path):
+    """Fixed vias of a technology LEF, by name, as (metals, cut)."""
+    vias = {}
+    name = None
+    layers = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if fields[:1] == ["VIA"] and len(fields) >= 2:
+                name, layers = fields[1], []
+            elif name and fields[:1] == ["LAYER"]:
+                layers.append(fields[1].rstrip(";"))
+            elif name and fields == ["END", name]:
+                # Only vias between two metals count; VIA9Pad reaches the Pad layer
+                if sum(layer.startswith("M") for layer in layers) == 2:
+                    vias[name] = via_layers(["-", name, "LAYERS", *layers[:3]], f"{path}:{number}")
+                name = None
+    if not vias:
+        raise DefError(f"{path}: no VIA definitions")
+    return vias
 
 
 def via_layers(tokens, path):
@@ -152,7 +175,7 @@ def path_shapes(net, tokens, index, vias, found, where):
         elif last is not None:
             name = tokens[index]
             if name not in vias:
-                raise DefError(f"{where}: via {name} is not defined in the VIAS section")
+                raise DefError(f"{where}: via {name} is not defined in the VIAS section or the technology LEF")
             found.append((net, name) + last)
             index += 1
             if index < len(tokens) and tokens[index] in ORIENTS:
@@ -164,8 +187,9 @@ def path_shapes(net, tokens, index, vias, found, where):
     return index
 
 
-def supply_shapes(path):
+def supply_shapes(path, fixed_vias):
     units, vias, nets = read_def(path)
+    vias = {**fixed_vias, **vias}
     found = collections.Counter()
     for net in SUPPLY_NETS:
         if net not in nets:
@@ -192,12 +216,16 @@ def main():
     parser.add_argument("start", help="DEF the ECO started from")
     parser.add_argument("final", help="DEF of the ECO")
     parser.add_argument("--layers", nargs="+", required=True, help="metal layers compared, such as M1 M2")
+    parser.add_argument("--lef", action="append", default=[], help="technology LEF whose fixed vias the DEFs may use")
     parser.add_argument("--show", type=int, default=5)
     args = parser.parse_args()
 
     try:
-        start_units, start_vias, start, start_other = supply_shapes(args.start)
-        final_units, final_vias, final, final_other = supply_shapes(args.final)
+        fixed_vias = {}
+        for lef in args.lef:
+            fixed_vias.update(lef_vias(lef))
+        start_units, start_vias, start, start_other = supply_shapes(args.start, fixed_vias)
+        final_units, final_vias, final, final_other = supply_shapes(args.final, fixed_vias)
     except (OSError, DefError, ValueError, IndexError) as error:
         print(f"FAIL supply wires readable: {error}")
         print("check_supply_wires: FAIL")
