@@ -58,7 +58,8 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 CI_STEPS := unit bench-check bench-bad place equivalence early floorplan-check floorplan-check-bad scan-sim scan-sim-bad xprop xprop-bad limits-check-bad power-tables-bad ir-layers-bad clock-arrival-check-bad \
-  feco-bench feco-failing-case feco-unit feco-xprop feco-model-test feco-checks-bad
+  feco-bench feco-failing-case feco-unit feco-xprop feco-model-test feco-checks-bad \
+  feco-start-check-bad feco-checks-bad-d1 feco-bench-d1
 
 unit:
 	@set -e; scripts=$$(ls tests/unit/run_*.sh 2>/dev/null); \
@@ -82,11 +83,11 @@ ci:
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-# Full sign-off of the three revisions, derivative D1 and the functional ECO
-# from a clean checkout: the base to GDS, then the two timing ECOs on it, one
-# after the other, since both read the base's stage stamps, D1 to GDS, and
-# the functional ECO on the 850 MHz revision; then the five configurations'
-# whole sign-off runs, which build nothing, two side by side with five jobs
+# Full sign-off of the three revisions, derivative D1 and revision 1 of the
+# 850 MHz revision and of D1 from a clean checkout: the base to GDS, then the
+# two timing ECOs on it, one after the other, since both read the base's stage
+# stamps, D1 to GDS, and the functional ECO on the 850 MHz revision and on D1;
+# then the six configurations' whole sign-off runs, which build nothing, two side by side with five jobs
 # each, the next when one of them ends; then the project's own checks of what
 # the tool does not measure, one revision after another. Three runs side by
 # side at five jobs each ran this 47 GB machine out of memory: each run holds
@@ -102,7 +103,7 @@ SIGNOFF_SIDE_RUNS ?= 2
 SIGNOFF_SIDE_JOBS ?= 5
 SUBMAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: signoff-run-base signoff-run-eco signoff-run-1ghz signoff-run-feco
+.PHONY: signoff-run-base signoff-run-eco signoff-run-1ghz signoff-run-feco signoff-run-d1-feco
 
 signoff-run-base:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
@@ -116,15 +117,21 @@ signoff-run-1ghz:
 signoff-run-feco:
 	$(SIGNOFF) run $(SIGNOFF_FECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)_feco
 
+signoff-run-d1-feco:
+	$(SIGNOFF) run $(SIGNOFF_D1_FECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)_d1_feco
+
 signoff: finish eco eco-1ghz finish-d1
 	$(SUBMAKE) --no-print-directory feco
+	$(SUBMAKE) --no-print-directory feco DERIVATIVE=d1
 	@status=0; \
-	$(SUBMAKE) --no-print-directory -j $(SIGNOFF_SIDE_RUNS) -k -O signoff-run-1ghz signoff-run-d1 signoff-run-feco signoff-run-base signoff-run-eco \
+	$(SUBMAKE) --no-print-directory -j $(SIGNOFF_SIDE_RUNS) -k -O signoff-run-1ghz signoff-run-d1 signoff-run-feco signoff-run-d1-feco \
+	  signoff-run-base signoff-run-eco \
 	  SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) || status=1; \
 	$(SUBMAKE) --no-print-directory -k limits-check scan-sim xprop floorplan-check equivalence-final || status=1; \
 	$(SUBMAKE) --no-print-directory -k eco-check equivalence-eco scan-sim-eco || status=1; \
 	$(SUBMAKE) --no-print-directory -k eco-check-1ghz equivalence-eco-1ghz scan-sim-eco-1ghz || status=1; \
 	$(SUBMAKE) --no-print-directory -k d1-checks || status=1; \
 	$(SUBMAKE) --no-print-directory -k feco-checks || status=1; \
+	$(SUBMAKE) --no-print-directory -k feco-checks DERIVATIVE=d1 || status=1; \
 	echo "signoff: exit $$status"; \
 	exit $$status

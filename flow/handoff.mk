@@ -1,7 +1,7 @@
 # Hand-off views of the finished block for chip integration, for the base
 # revision (820 MHz), the two timing-ECO revisions (850 MHz and 1 GHz),
-# derivative D1 (850 MHz) and the functional ECO of release 3.0 (850 MHz).
-# make handoff builds all five, without DERIVATIVE.
+# derivative D1 (850 MHz) and revision 1 of the 850 MHz revision and of D1,
+# made by the functional ECO. make handoff builds all six, without DERIVATIVE.
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func scan_shift
@@ -21,6 +21,8 @@ D1_LAYOUT_DIR := $(BUILD)/$(TOP)_d1
 HANDOFF_D1_DB ?= $(D1_LAYOUT_DIR)/final/$(TOP).odb
 FECO_HANDOFF_FROM := $(BUILD)/feco
 HANDOFF_FECO_DB ?= $(FECO_HANDOFF_FROM)/final/$(TOP).odb
+D1_FECO_HANDOFF_FROM := $(BUILD)/feco_d1
+HANDOFF_D1FECO_DB ?= $(D1_FECO_HANDOFF_FROM)/final/$(TOP).odb
 
 # View folders
 HANDOFF_DIR ?= $(BUILD_TOP)/handoff
@@ -33,6 +35,8 @@ D1_HANDOFF_DIR ?= $(D1_LAYOUT_DIR)/handoff
 D1_HANDOFF_WORK ?= $(D1_LAYOUT_DIR)/handoff_work
 FECO_HANDOFF_DIR ?= $(FECO_HANDOFF_FROM)/handoff
 FECO_HANDOFF_WORK ?= $(FECO_HANDOFF_FROM)/handoff_work
+D1_FECO_HANDOFF_DIR ?= $(D1_FECO_HANDOFF_FROM)/handoff
+D1_FECO_HANDOFF_WORK ?= $(D1_FECO_HANDOFF_FROM)/handoff_work
 
 # Each revision's folders, core period, and the rule that builds its database
 HANDOFF_BASE_DIR = $(HANDOFF_DIR)
@@ -64,7 +68,13 @@ HANDOFF_FECO_WORK = $(FECO_HANDOFF_WORK)
 HANDOFF_FECO_PERIOD_PS := 1176.5
 HANDOFF_FECO_LABEL := feco-850mhz
 HANDOFF_FECO_BUILD := feco DERIVATIVE=
-HANDOFF_FECO_BUILT = $(FECO_FINAL_DB)
+HANDOFF_FECO_BUILT := $(FECO_HANDOFF_FROM)/final/$(TOP).odb
+HANDOFF_D1FECO_DIR = $(D1_FECO_HANDOFF_DIR)
+HANDOFF_D1FECO_WORK = $(D1_FECO_HANDOFF_WORK)
+HANDOFF_D1FECO_PERIOD_PS := 1176.5
+HANDOFF_D1FECO_LABEL := d1-feco
+HANDOFF_D1FECO_BUILD := feco DERIVATIVE=d1
+HANDOFF_D1FECO_BUILT := $(D1_FECO_HANDOFF_FROM)/final/$(TOP).odb
 HANDOFF_REVISIONS := BASE ECO ECO1G D1
 
 INTEGRATION_FIGURES ?= $(HANDOFF_WORK)/integration_figures.rst
@@ -212,6 +222,7 @@ $(eval $(call handoff_revision,ECO,eco))
 $(eval $(call handoff_revision,ECO1G,1ghz))
 $(eval $(call handoff_revision,D1,d1))
 $(eval $(call handoff_revision,FECO,feco))
+$(eval $(call handoff_revision,D1FECO,d1-feco))
 
 # The check must refuse a copy with one budget changed by 10 ps, and a copy
 # that still reads sign-off's budget file, and the copy's session must refuse
@@ -320,3 +331,32 @@ handoff-feco-lef-bad: $(HANDOFF_FECO_DIR)/$(TOP).lef scripts/compare_lef.py
 	! $(call FECO_LEF_COMPARE,shape)
 	grep -q 'FAIL .*RECT with 3 coordinates' $(FECO_LEF_BAD)/shape.txt
 	grep -h -E '^(PASS|FAIL)|FAIL' $(FECO_LEF_BAD)/*.txt
+
+# Revision 1 of D1
+# Built beside the others, as revision 1 of the 850 MHz revision is, with its
+# chains against D1's and its abstract compared with D1's. D1's files are
+# read as they stand.
+.PHONY: handoff-d1-feco handoff-sdc-check-d1-feco handoff-d1-feco-chains handoff-d1-feco-lef integration-figures-d1-feco
+handoff: handoff-d1-feco handoff-d1-feco-chains handoff-d1-feco-lef
+handoff-sdc-check: handoff-sdc-check-d1-feco
+
+integration-figures-d1-feco:
+	$(SUBMAKE) --no-print-directory integration-figures HANDOFF_REVISIONS=D1FECO \
+	  INTEGRATION_FIGURES=$(HANDOFF_D1FECO_WORK)/integration_figures.rst
+
+D1_FECO_SCAN_DIR := $(HANDOFF_D1FECO_WORK)/scan_d1_feco
+D1_FECO_START_SCAN_DIR := $(HANDOFF_D1FECO_WORK)/scan_d1
+D1_FECO_CHAINS := $(D1_FECO_SCAN_DIR)/scan/$(TOP)/chains.json
+D1_FECO_START_CHAINS := $(D1_FECO_START_SCAN_DIR)/scan/$(TOP)/chains.json
+
+handoff-d1-feco-chains:
+	$(SUBMAKE) --no-print-directory scan-sim SCAN_NETLISTS=$(HANDOFF_D1FECO_NETLIST) CHECK_DIR=$(D1_FECO_SCAN_DIR)
+	$(SUBMAKE) --no-print-directory scan-sim SCAN_NETLISTS=$(HANDOFF_D1_NETLIST) CHECK_DIR=$(D1_FECO_START_SCAN_DIR)
+	mkdir -p $(HANDOFF_D1FECO_DIR)
+	python3 scripts/scan_chain_table.py $(D1_FECO_CHAINS) --compare $(D1_FECO_START_CHAINS) --compare-label "D1" --added \
+	  -o $(HANDOFF_D1FECO_WORK)/scan_chains.rst
+	cp $(D1_FECO_CHAINS) $(HANDOFF_D1FECO_DIR)/$(TOP)_scan_chains.json
+
+D1_FECO_START_LEF := $(HANDOFF_D1_DIR)/$(TOP).lef
+handoff-d1-feco-lef: $(HANDOFF_D1FECO_DIR)/$(TOP).lef $(D1_FECO_START_LEF) scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(D1_FECO_START_LEF) $< --labels d1 d1-feco -o $(HANDOFF_D1FECO_WORK)/lef_compare.txt

@@ -154,3 +154,23 @@ landing-configs-feco: scripts/landing_sources.py
 ir-landing-feco:
 	mkdir -p $(LANDING_OUT)
 	$(SUBMAKE) --no-print-directory -j 2 -k $(addprefix ir-landing-,$(LANDING_FECO_RUNS))
+
+# Revision 1 of D1, at twice the landing pitch at both workloads, and at the
+# landing at the 1 GHz workload, each into its own output folder, so that
+# D1's runs and their folders stay as they are. Its grid is D1's, unchanged.
+D1_FECO_DEF := $(BUILD)/feco_d1/final/$(TOP).def
+D1_FECO_LANDINGS := $(TOP)_d1_feco_land86:$(TOP)_d1_feco_layout $(TOP)_d1_feco_1ghz_land86:$(TOP)_d1_feco_1ghz_layout
+SIGNOFF_D1_FECO_1GHZ_CONFIG := signoff/$(TOP)_d1_feco_1ghz.toml
+SIGNOFF_D1_FECO_1GHZ_OUT := $(BUILD)/signoff/$(TOP)_d1_feco_1ghz_ir
+.PHONY: landing-config-d1-feco ir-landing-d1-feco signoff-d1-feco-1ghz-ir
+landing-config-d1-feco: scripts/landing_sources.py
+	$(foreach pair,$(D1_FECO_LANDINGS),python3 scripts/landing_sources.py --def $(D1_FECO_DEF) --pitch 86.4 --length $(LANDING_LENGTH) \
+	  --include signoff/$(TOP).limits.toml --include signoff/$(word 2,$(subst :, ,$(pair))).toml --target landing-config-d1-feco \
+	  --out signoff/landing/$(word 1,$(subst :, ,$(pair))).toml &&) true
+
+ir-landing-d1-feco:
+	mkdir -p $(LANDING_OUT)
+	$(foreach pair,$(D1_FECO_LANDINGS),$(call ir_landing_d1,$(word 1,$(subst :, ,$(pair)))))
+
+signoff-d1-feco-1ghz-ir:
+	$(SIGNOFF) run $(SIGNOFF_D1_FECO_1GHZ_CONFIG) --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_D1_FECO_1GHZ_OUT)

@@ -51,6 +51,24 @@ bosham_bas_d1,setup_slack_ns,0.096828
 bosham_bas_d1,synth_cells,50779
 bosham_bas_d1,timed_endpoints,47846
 bosham_bas_d1,wire_length_um,417310
+bosham_bas_d1_feco,bench_ba_cycles_per_word,1
+bosham_bas_d1_feco,bench_ba_latency_contention_cycles,108
+bosham_bas_d1_feco,bench_ba_latency_cycles,18
+bosham_bas_d1_feco,bench_bank_update_cycles,3
+bosham_bas_d1_feco,cell_area_um2,8720.62
+bosham_bas_d1_feco,core_area_um2,30929.9
+bosham_bas_d1_feco,die_area_um2,32477.5
+bosham_bas_d1_feco,eco_changed_share,0.00553757
+bosham_bas_d1_feco,excepted_endpoints,336
+bosham_bas_d1_feco,exceptions,10
+bosham_bas_d1_feco,hold_slack_ns,0.010334
+bosham_bas_d1_feco,max_delays_ns,11.1765
+bosham_bas_d1_feco,period_ns,1.1765
+bosham_bas_d1_feco,power_mw,56.6283
+bosham_bas_d1_feco,setup_slack_ns,0.095633
+bosham_bas_d1_feco,synth_cells,50850
+bosham_bas_d1_feco,timed_endpoints,47870
+bosham_bas_d1_feco,wire_length_um,424636
 bosham_bas_eco,bench_ba_cycles_per_word,1
 bosham_bas_eco,bench_ba_latency_contention_cycles,108
 bosham_bas_eco,bench_ba_latency_cycles,18
