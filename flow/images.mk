@@ -19,15 +19,17 @@ image-readme: $(FINAL_DB)
 
 # The functional ECO on its routed block: the cells that it added, resized or
 # removed, from the cell lists of make feco-eco-check, over the final DEF
-FECO_IMAGE := doc/images/feco_changes.png
-FECO_IMAGE_LOG ?= $(BUILD)/feco/image/image_feco.log
+# (revision 1 of D1 with DERIVATIVE=d1)
+FECO_IMAGE := doc/images/feco$(if $(DERIVATIVE),_$(DERIVATIVE))_changes.png
+FECO_IMAGE_DEF = $(FECO_LAYOUT_DIR)/final/$(TOP).def
+FECO_IMAGE_LOG = $(FECO_LAYOUT_DIR)/image/image_feco.log
 
 .PHONY: image-feco
 
 image-feco:
-	$(call need,$(BUILD)/feco/final/$(TOP).def $(FECO_BASE_CELLS) $(FECO_CELLS))
+	$(call need,$(FECO_IMAGE_DEF) $(FECO_BASE_CELLS) $(FECO_CELLS))
 	mkdir -p $(dir $(FECO_IMAGE)) $(dir $(FECO_IMAGE_LOG))
-	QT_QPA_PLATFORM=offscreen OMP_NUM_THREADS=$(THREADS) $(KLAYOUT) -z -nc -rx -rd def_file=$(BUILD)/feco/final/$(TOP).def \
+	QT_QPA_PLATFORM=offscreen OMP_NUM_THREADS=$(THREADS) $(KLAYOUT) -z -nc -rx -rd def_file=$(FECO_IMAGE_DEF) \
 	  -rd lef_files="$(LAYOUT_LEFS)" -rd start_cells=$(FECO_BASE_CELLS) -rd final_cells=$(FECO_CELLS) \
 	  -rd image=$(FECO_IMAGE) -rd resolution=$(IMAGE_RESOLUTION) -r scripts/eco_image.py > $(FECO_IMAGE_LOG) 2>&1 \
 	  || { tail -n 20 $(FECO_IMAGE_LOG); exit 1; }
