@@ -459,3 +459,94 @@ keep every released case.
        names the pair.
      - Bench ``sessions`` (guarded teardowns and session 255's owner); the
        map's unit bench on the patched copy (run 16).
+
+Release 3.1 plan
+----------------
+
+Release 3.1 carries release 3.0's functional change onto derivative D1's
+signed-off layout as revision 1 of D1 (*Bosham-BAS specification*, section
+Release 3.1), with the ECO stages of release 3.0 and no copy of them for
+D1. The plan was read against the ECO's layout rules and checks, the D1
+rules, the sign-off configurations of revision 1 and of D1, and runs 16
+and 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The start of the patch stage, of the comparison that finds the edit
+       and of the project's checks was named in each of them and fixed to
+       the 850 MHz revision's ECO folder, and the D1 selection leaves the
+       1.x folder as it is. Reused, the stages would patch, count and check
+       against the 850 MHz start with no error.
+     - serious
+     - One start setting names the start's database, DEF and netlist, and
+       the parasitics of the same wires: the 850 MHz revision's ECO stage,
+       or with ``DERIVATIVE=d1`` D1's finished database. Every rule that
+       reads it first checks that the folder's stamp names the selected
+       layout and stage and that every file is there.
+     - The patch log names D1's start and its 56,523 standard cells, and
+       the change count names it too (run 18). ``make
+       feco-start-check-bad`` in CI gives the 850 MHz start to the D1
+       rules and fails, and D1's start to the 850 MHz rules.
+   * - G2
+     - The ECO's folders were fixed, and revision 1's sign-off
+       configuration reads them. A D1 run would rebuild revision 1 of the
+       850 MHz revision in place, the edit would flip between the two
+       starts, and sign-off would see whichever ran last.
+     - serious
+     - Revision 1 of D1 builds into ``build/feco_d1``. Only the patched
+       source copy and the reference synthesis are shared, and read as
+       they are. The derivative's name enters the stage stamps.
+     - Both revisions built in one folder, each netlist, DEF and GDS at
+       its own run's SHA-256: revision 1 of the 850 MHz revision rebuilt
+       after D1's with run 16's files (run 18), and the release run (run
+       19).
+   * - G3
+     - D1's sign-off configuration brings the frozen RTL's design, the 1.x
+       netlist, D1's released files and a frozen start of the 1.x base.
+       Included in the new configuration, the rtl and equivalence checks
+       would pass on D1 as released, and the changed share would count
+       D1's differences from 1.x.
+     - serious
+     - ``bosham_bas_d1_feco`` includes D1's locked limits and a layout
+       part of its own: the patched design and bench, the reference
+       netlist, its final DEF and GDS, and a frozen start of D1's routed
+       DEF with the clock tree and the M8 and M9 layers kept, the six new
+       registers excepted. The 1 GHz-workload and twice-pitch runs have
+       their own design description at 1.0 ns and layout parts. D1's
+       configurations are unchanged.
+     - Sign-off report of ``bosham_bas_d1_feco``: SIGNOFF PASS, rtl on the
+       patched sources, equiv on the reference netlist, frozen on D1's
+       DEF, changed share 0.554% (run 18).
+   * - G4
+     - The ECO's clock-arrival check compared the final build only with
+       its start, and D1's extra drop runs read D1's released folder and
+       wrote fixed folders. Revision 1 of D1 could drift to D1's offset
+       plus 5 ps from 1.x and pass, and the drop runs would report D1's
+       figures or overwrite run 14's.
+     - serious
+     - The arrival is judged against the 1.x base's own logs, over every
+       register and over the port registers, with the shift from the start
+       judged beside it. The extra drop runs read revision 1 of D1's
+       folder and write their own.
+     - ``make feco-checks DERIVATIVE=d1``: +0.9 to +2.2 ps against 1.x,
+       +0.1 to +0.4 ps against D1; its bad case in CI (a final 5.5 ps late,
+       within 5 ps of a start 3 ps late) fails. Drop figures beside run
+       14's in run 18.
+   * - G5
+     - Six configurations were planned in the time of five. Two sign-off
+       runs side by side fill the machine and three ran it out of memory,
+       so a sixth adds about half an hour, and the five-configuration run
+       already ended past the session's landing mark.
+     - serious
+     - Two runs side by side, nothing else beside the release run, started
+       early in the session. If it cannot end before the landing mark,
+       the session lands with its state recorded.
+     - Length and peak memory of the release run (run 19).

@@ -2,9 +2,9 @@ Bosham-BAS status and open items
 ================================
 
 This page holds what the README leaves out: where each revision comes
-from, how the timing ECOs were made, the open items in full, and how run
-time and memory are measured. The run records in ``runs/`` hold the
-figures behind every sentence here.
+from, how the timing ECOs were made, the open items in full, the releases,
+how run time and memory are measured, the make targets and the pictures.
+The run records in ``runs/`` hold the figures behind every sentence here.
 
 The three revisions
 -------------------
@@ -78,10 +78,61 @@ bits 15:8:
        (reference netlist ``b0de3bef6a2cb8eb...``)
      - ``signoff/bosham_bas_feco.toml``
 
+A setup of a session that is still valid used to rewrite the session while
+the map byte of its earlier (station, TID) pair still pointed at it, so the
+frame acknowledged MPDUs of the new pair that never arrived. Revision 1
+refuses such a setup, clears a map byte at a teardown only when it holds
+the session torn down, reads the outcome back in ``SESSION_CMD`` and
+carries revision 1 in ``ID`` bits 15:8. The 1.x layout holds no spare
+cells, so the change uses every layer. It added 231 cells, removed 81 and
+resized 2 (0.56% of 56,482, limit 1%) and routed 524 nets again, with the
+outline, pins, macros, clock-tree cells and supply wiring unchanged. The
+final netlist is equivalent to the patched RTL's reference netlist, it
+differs from the 850 MHz revision at exactly the 657 listed points, and the
+mean clock arrival moved by 0.4 ps at most. Its sign-off with ``--record``
+gave SIGNOFF PASS (29 checks) with +94.9 ps of setup and +11.5 ps of hold
+(run 16). The base, the 1 GHz revision and D1 do not carry the change, and
+the frozen RTL stays as it is (the patches are in ``eco/feco``).
+
+Release 3.1 adds revision 1 of D1, the same functional change made by the
+same stages on D1's routed layout, with D1's outline, pins, grid, landing
+and period, and 1 in ``ID`` bits 15:8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core period
+     - How it is made
+     - Netlist SHA-256
+     - Sign-off configuration
+   * - D1, 850 MHz, revision 1
+     - 1176.5 ps
+     - ``make feco DERIVATIVE=d1``: the edit found afresh between D1's
+       finished database and release 3.0's reference netlist, applied by
+       the stages of ``10e239d`` (run 18); 313 changed instances
+     - ``5a219c1e31361776b592c04c97eb0148bf4113774a0aa63e39488ed3a9ea38db``
+       (reference netlist ``b0de3bef6a2cb8eb...``)
+     - ``signoff/bosham_bas_d1_feco.toml``
+
+Revision 1 of D1 added 225 cells, removed 81, resized 5 and moved 2 (0.55%
+of D1's 56,523, limit 1%) and routed 523 nets again, with no overflow at
+global route. Its changed points are release 3.0's 657, proved by the
+equivalence checker, and its final netlist is equivalent to the reference.
+D1's supply wires, macros and clock-tree cells are unchanged, the six new
+registers joined chains 8 to 11 of D1's order, and the mean clock arrival
+stays within 2.2 ps of 1.x (0.4 ps from D1). Its sign-off with
+``--record`` gave SIGNOFF PASS (29 checks) with +95.6 ps of setup,
++10.3 ps of hold and 1.11% / 1.09% of drop at the landing (run 18). The
+functional ECO's rules take their start from one setting and refuse a
+start of the other layout, and each revision builds in its own folder
+(``build/feco``, ``build/feco_d1``).
+
 The ECO stage of commit ``4623305`` built both ECO databases. A clean
 checkout of ``c809bf8`` rebuilds the three netlists and DEFs byte for byte,
 and since that commit the GDS too, which is now written without dates
-(run 09). A clean checkout of ``c0872f7`` gives the same files (run 11). The ``[frozen]`` start of
+(run 09). A clean checkout of ``c0872f7`` gives the same files (run 11).
+D1 is built by the flow of ``0481d84`` (runs 14 and 15). The ``[frozen]`` start of
 both ECO configurations is the base's routed database before fill: the
 ECO fills the rows again, and sign-off refuses a start that equals the
 final layout.
@@ -132,6 +183,13 @@ Open items
   even when it holds another session, as specified. Both were found while
   the tests were written, and both are left to software (*Bosham-BAS
   interface*, section Commands).
+- **Revision 1 of D1's start check.** The functional ECO's rules tell
+  the two starts apart by the stage stamp beside them (the derivative's
+  name and the stage script), not by their content, and they would take
+  the 1 GHz revision's ECO folder as an 850 MHz start, since both come from
+  one script. The global-route trial of the touched nets reports overflow
+  and their length by layer, not the capacity left in each channel
+  (run 18).
 - **Bench patches of release 3.0.** The unit-bench patches go beyond the
   ``ID`` and ``SESSION_CMD`` values: the command engine's bench answers
   the new check ports with a responder and gains monitors, and the map's
@@ -139,12 +197,10 @@ Open items
   head. The released race cases of the ``commands`` run now tear session 5
   down first, so that the racing setup is accepted and stays a command
   that changes the frame (*Bosham-BAS design review*, row F2).
-- **Release 3.0 is not yet released.** Revision 1's hand-off views of its
-  final build and the release run over the five configurations remain
-  (run 17).
 - **D1 at the 1 GHz workload.** D1 has no 1 GHz revision, but its grid
   drops 1.2557% on VDD and 1.2317% on VSS at the landing at that
-  workload's power, just over the 1.25% on VDD (run 14). Two grids that cut M8 back from the
+  workload's power, just over the 1.25% on VDD (run 14). Revision 1 of D1
+  drops 1.2556% / 1.2316% there (run 18). Two grids that cut M8 back from the
   clock trunk (to bring D1's arrival back at its cause) raised that figure
   and were not taken.
 - **D1's drop estimate.** ``make ir-estimate`` reads well under sign-off on
@@ -166,7 +222,8 @@ Open items
   2.20% / 2.10% in the base, 2.26% / 2.16% at 850 MHz and 2.54% / 2.43% at
   1 GHz (VDD / VSS, run 10). The 1 GHz revision is 0.04% over the 2.5% on
   VDD before the chip's own grid, and leaves the chip 0.07% on VSS. The
-  worst point is on the M4 supply pins of bank 1's 64x28 window SRAM:
+  base leaves the chip 0.30% / 0.40% and the 850 MHz revision 0.24% /
+  0.34%. The worst point is on the M4 supply pins of bank 1's 64x28 window SRAM:
   about a third of the drop lies along those pins, and the rest in the M5
   to M8 straps from the landings. The grid is frozen, so no layout changes
   for it. At twice the landing pitch every revision is over (2.94% to
@@ -196,38 +253,105 @@ Open items
   beat inside it has bytes missing; the bench never sends such a beat,
   since the interface allows a short beat only with ``tlast`` (run 05).
 
-Closed in release 1.1: the 1 GHz revision's bench, coverage, mutant and
-gate-level items, which the testbench locked at release 1.0 failed at
-1.0 ns on its watchdog (run 08), now run on the corrected testbench and
-pass (run 09).
+Releases
+--------
 
-Release 1.2 (``c0872f7``) changes documents and the IR analysis only. It
-corrects the basis of the IR figures (the SRAM power and the feed), gives
-the landing that the chip must provide, and lists the 1 GHz overrun above
-(run 10). Its layouts and its 39 hand-off files are release 1.1's byte for
-byte, and its release run passed for all three revisions (run 11).
+Releases are marked by commit, and the repository carries no tags. Every
+release run was ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of the release commit.
 
-Release 2.0 (``52f3d28``) adds derivative D1 (run 12). Its release run
-signed off the four configurations from a clean checkout, with the 1.x
-layouts and hand-off files byte for byte those of release 1.2 and D1's
-those of run 12, and every project check passed but D1's clock arrival
-(run 13).
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 45 35
 
-Release 3.0 is commit ``21b1abe``: the five configurations SIGNOFF PASS with
-``--release`` from a clean checkout, the 1.x and D1 layouts and hand-off
-files unchanged from release 2.1 (run 17). Run 16 made revision 1 of the 850 MHz
-revision by a functional ECO on its routed layout (231 cells added, 81
-removed, 2 resized), proved its points and its equivalence with the
-patched RTL's reference netlist, and left the clock arrival within
-0.4 ps. Its sign-off with ``--record`` gave SIGNOFF PASS (29 checks,
-+94.9 ps of setup, +11.5 ps of hold).
+   * - Release
+     - Commit
+     - Content
+     - Release run
+   * - 1.0
+     - ``c3d5cf3``
+     - The base and the 850 MHz revision, with GDS, abstract, Liberty per
+       corner, netlist, parasitics and stand-alone SDCs per mode and corner
+       (``make handoff``).
+     - Both SIGNOFF PASS with ``--release``.
+   * - 1.1
+     - ``c809bf8``
+     - Adds the 1 GHz revision (timing ECO of the same layout, 907 cells
+       changed) and its hand-off views beside 1.0's two, on the testbench
+       whose watchdog counts from the first PPDU in flight. The 1 GHz
+       revision's bench, coverage, mutant and gate-level items, which the
+       testbench locked at release 1.0 failed at 1.0 ns on its watchdog
+       (run 08), now run on the corrected testbench and pass (run 09). GDS
+       now repeats byte for byte.
+     - All three SIGNOFF PASS, 1 h 30 min 31 s, largest process 10.1 GB
+       (GNU time, run 09).
+   * - 1.2
+     - ``c0872f7``
+     - A documents release, which changes documents and the IR analysis
+       only. It corrects the basis of the IR figures (the SRAMs' power as
+       the sign-off counts it, and the feed), gives the landing that the
+       chip must provide on the M9 pins with the drop there, lists the
+       1 GHz overrun (run 10), and adds the analysis behind it
+       (``make ir-landing``, ``sram-power``, ``ir-layers``). Its layouts
+       and its 39 hand-off files are release 1.1's byte for byte (run 11).
+       Later commits change documents only.
+     - It changes the ``Makefile``, so the release run was repeated. All
+       three SIGNOFF PASS, 1 h 54 min 50 s beside other runs, largest
+       process 10.1 GB (run 11).
+   * - 2.0
+     - ``52f3d28``
+     - Adds derivative D1 (run 12), a separate hard macro for a later chip
+       or stepping with the same outline, pins and landing and a stronger
+       grid below M9, signed off at 850 MHz with 1.25% per rail at the
+       landing, and its hand-off views and scan chains (``make handoff``).
+     - The four configurations SIGNOFF PASS, 1 h 47 min 02 s, largest
+       process 10.6 GB, with the 1.x layouts and hand-off files byte for
+       byte those of release 1.2 and D1's those of run 12 (run 13). Every
+       project check passed but D1's clock arrival, which stayed open.
+   * - 2.1
+     - ``0481d84``
+     - D1's trunk buffer in SLVT, a tree sizing stage in the flow, the
+       clock arrival check by two means against the 1.x base's own logs,
+       D1's landing at twice the pitch at the 1 GHz workload, the drop
+       rebuild fixed for D1's SRAM grid, and D1's drop split by layer
+       (run 14). Later commits change documents only.
+     - The four configurations SIGNOFF PASS, the base with 29 checks and
+       the 850 MHz revision, the 1 GHz revision and D1 with 30 each, lock
+       and record included, 1 h 46 min 43 s, largest process 10.4 GB.
+       Every project check passed, so ``make`` ended with exit 0. The 1.x
+       layouts and their 39 hand-off files are release 1.2's byte for
+       byte, and D1's layout is run 14's (run 15).
+   * - 3.0
+     - ``21b1abe``
+     - Adds revision 1 of the 850 MHz revision, a functional ECO of its
+       routed layout that refuses a setup of a valid session, guards the
+       teardown, reads the outcome back in ``SESSION_CMD`` and carries the
+       revision in ``ID`` (run 16), with its hand-off views. Later commits
+       change documents, the tools table and the ``ir-landing`` rule's exit
+       status, which ``make signoff`` does not use.
+     - The five configurations SIGNOFF PASS, 2 h 19 min 32 s, largest
+       process 10.8 GB, every project check passing, with the 1.x and D1
+       layouts and hand-off files byte for byte those of release 2.1
+       (run 17). Revision 1's hand-off views of its final build were
+       made in the same run.
 
-Release 2.1 (``0481d84``) matches D1's clock arrival to 1.x's with the SLVT
-flavour of the trunk's second clock buffer, and splits D1's drop by layer
-(run 14). Its release run signed off the four configurations from a clean
-checkout with every project check passing, the 1.x layouts and hand-off
-files byte for byte those of release 1.2 and D1's those of run 14
-(run 15).
+   * - 3.1
+     - in preparation
+     - Adds revision 1 of D1, release 3.0's functional change on D1's
+       routed layout (run 18), with its hand-off views, and one start
+       setting with folders of their own for the functional ECO's rules.
+     - Run 19.
+
+Release 2.1 matches D1's clock arrival to 1.x's. D1's grid adds
+capacitance to the clock trunk, which left its mean ``core_clk`` arrival
+7.6 / 5.3 / 4.1 ps later than 1.x's at SS / TT / FF in release 2.0. The
+trunk's second buffer, which drives every register, is now the SLVT cell of
+the same size, and D1 is within 0.6 / 1.2 / 1.8 ps of 1.x over every
+register and 0.6 / 1.3 / 2.0 ps over the port registers (run 14), so the
+chip's MAC neighbours stay matched to 1.x. The grid is unchanged, because
+two grids with less M8 over the trunk raised the drop at the 1 GHz workload
+and were not taken. D1's drop is held to 1.25% per rail at the chip's
+landing points (1.11% / 1.09%).
 
 Run time and memory
 -------------------
@@ -237,6 +361,11 @@ project's 15-core, 47 GB machine; they vary from machine to machine and
 with the other load on it. The maximum resident set is that of the largest
 single process. Figures:
 
+- ``make signoff SIGNOFF_FLAGS=--release`` of the five configurations from
+  a clean checkout of ``21b1abe`` (run 17): 2 h 19 min 32 s, largest
+  process 10.8 GB, used memory at most 33.9 GB with revision 1's two
+  landing runs beside it. The rebuild of the five layouts took about
+  12 minutes, and ``make handoff`` afterwards 9 min 19 s.
 - ``make signoff SIGNOFF_FLAGS=--release`` of the three revisions and D1
   from a clean checkout of ``0481d84`` (run 15): 1 h 46 min 43 s, largest
   process 10.4 GB, used memory at most 34.5 GB with two drop runs of D1
@@ -264,6 +393,8 @@ single process. Figures:
 - The sign-off of revision 1 alone with ``--record`` (run 16): 25 min 47 s
   under GNU time, on a build made beforehand. The sign-off of the first
   build took 21 min 39 s before it failed.
+- ``.ci/run`` on a clean clone of ``21b1abe``: 9 min 40 s, 22 of 22 steps
+  (run 17).
 - ``.ci/run`` on a clean clone of ``bb17c6a``: 9 min 37 s, 16 of 16 steps.
 - ``.ci/run`` on a clean clone of ``0481d84``: 9 min 00 s, 16 of 16 steps.
 - ``.ci/run`` on a clean clone of ``b940995``: 9 min 34 s, 16 of 16 steps.
@@ -272,8 +403,86 @@ single process. Figures:
 - ``.ci/run`` on a clean clone of ``047569c``: 10 min 38 s, 15 of 15 steps.
 - ``.ci/run`` on a clean clone of ``c809bf8``: 9 min 19 s (run 09).
 
-The README picture
-------------------
+Make targets
+------------
+
+``make ci`` runs the unit tests, the sign-off tool's lock, design, bench,
+mutant and coverage checks, and the bench's bad case (``make bench-bad``,
+in which a block whose lanes are never ready must trip the bench's
+watchdog). It goes on with synthesis and the layout flow through
+placement, equivalence of the placed netlist with the RTL, the early
+sign-off on the placed DEF, and the project's own checks (floorplan, scan
+shift, four-state reset run, limits), each with its bad case. It also runs
+the bad cases of the IR analysis scripts (``make power-tables-bad``,
+``make ir-layers-bad``) and of D1's clock-arrival check
+(``make clock-arrival-check-bad``), and ends with a pass and fail count.
+``.ci/run`` calls it from a clean checkout, and 16 of 16 steps passed on a
+clean clone of ``0481d84`` in 9 min 00 s. Release 3.0 adds five steps on
+the patched copy (``feco-bench``, ``feco-failing-case``, ``feco-unit``,
+``feco-xprop``, ``feco-model-test``) and the bad cases of the functional
+ECO's checks (``feco-checks-bad``), so CI ran 22 steps. Release 3.1 adds
+the start check's bad case (``feco-start-check-bad``), the bad cases of
+revision 1 of D1's checks on D1's own cases (``feco-checks-bad-d1``) and its
+bench run (``feco-bench-d1``): 25 of 25 steps passed on a clean clone of
+``b2f9f46`` in 6 min 57 s (run 18).
+
+``make signoff`` rebuilds the three revisions, D1 and revision 1 of the
+850 MHz revision and of D1 from a clean checkout (the base to GDS, then
+both timing ECOs, then D1, then the functional ECO on the 850 MHz layout
+and on D1's), runs the six configurations' whole sign-off, two side by side, and then the project's own checks of each
+layout. ``make signoff SIGNOFF_FLAGS=--release`` is the release run. Any
+layout target builds D1 with ``DERIVATIVE=d1``, in ``build/bosham_bas_d1``
+(``make finish DERIVATIVE=d1``, or ``make finish-d1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Group
+     - Targets
+   * - Layout and checks of 1.x
+     - ``synth``, ``place``, ``cts``, ``route``, ``hold``, ``finish``,
+       ``eco``, ``eco-1ghz``, ``eco-check(-1ghz)``,
+       ``equivalence-eco(-1ghz)``, ``scan-sim-eco(-1ghz)``,
+       ``limits-check``
+   * - Derivative D1
+     - ``signoff-run-d1``, ``d1-checks`` (limits, scan shift, floorplan,
+       equivalence, clock arrival), ``clock-arrival-check``,
+       ``signoff-d1-1ghz-ir``, ``landing-config-d1`` and
+       ``ir-landing-d1`` (twice the landing pitch at both workloads),
+       ``census-1ghz`` (also for 1.x), ``ir-estimate`` (a grid candidate's
+       drop on its placed database), ``clock-nets-d1`` (D1's clock tree
+       against the base's, net by net), ``tree`` (the stage that resizes
+       D1's trunk buffer), ``handoff-d1`` and ``handoff-d1-chains``, and
+       ``image-grid``
+   * - Functional ECO (release 3.0)
+     - ``feco-src`` (the patched copy), ``feco-synth`` (the reference
+       netlist), ``feco-diff`` and ``feco-diff-bad``, ``feco`` (patch,
+       route, repair and finish, also ``feco-patch``, ``feco-route``,
+       ``feco-repair``, ``feco-final``), ``feco-checks`` and
+       ``feco-checks-bad``, ``feco-unit``, ``feco-xprop``,
+       ``feco-model-test``, ``feco-bench``, ``feco-failing-case``,
+       ``signoff-run-feco``, ``handoff-feco``, ``handoff-feco-chains``,
+       ``handoff-feco-lef`` and ``image-feco``
+   * - Revision 1 of D1 (release 3.1)
+     - Each functional-ECO target with ``DERIVATIVE=d1`` (``feco``,
+       ``feco-diff``, ``feco-checks``, ``image-feco``),
+       ``feco-route-global`` (the touched nets' global route, judged before
+       detailed routing), ``feco-start-check`` and its bad case,
+       ``feco-checks-bad-d1``, ``feco-bench-d1``, ``signoff-run-d1-feco``,
+       ``handoff-d1-feco``, ``handoff-d1-feco-chains``,
+       ``handoff-d1-feco-lef``, ``signoff-d1-feco-1ghz-ir``,
+       ``landing-config-d1-feco`` and ``ir-landing-d1-feco``
+   * - Hand-off and documents
+     - ``handoff`` (views of every layout, revision 1's included),
+       ``handoff-sdc-check``, ``integration-figures``, ``image-readme``,
+       ``model`` (the Murphi models, outside CI)
+   * - IR analysis of run 10, after ``make signoff``
+     - ``landing-configs``, ``ir-landing``, ``sram-power``,
+       ``ir-landing-table``, ``ir-layers`` and ``ir-map``
+
+Pictures
+--------
 
 ``make image-readme`` draws ``doc/images/routed_block.png`` from the
 signed-off routed DEF of run 06: standard cells coloured by unit, the ten
@@ -283,6 +492,30 @@ next to their pins, the map copies and the four banks' SRAMs stand in rows
 along the north and south edges with the bank logic in the channels
 between them, the counters and crossbar fill the middle, and the assembler
 lies in the east next to the user-list and block-ack pins.
+
+.. figure:: images/grid_d1_bank1.png
+   :alt: D1's grid over bank 1
+
+   Derivative D1's supply straps from M5 up over bank 1, the north-east
+   corner of the block (run 12, ``make image-grid DERIVATIVE=d1``). It
+   shows the 2 um M8 rows every 7.2 um across the die, the 1.6 um M9
+   pins, and the dense M5 to M7 straps inside the bank's two SRAM
+   footprints. D1's drop map at the chip's landing points is
+   ``doc/images/ir_drop_d1_landing.png``.
+
+.. figure:: images/feco_changes.png
+   :alt: Cells changed by the functional ECO
+
+   The cells that the functional ECO of release 3.0 added (by unit),
+   resized and removed, over the 850 MHz revision's routed block (run 16,
+   ``make image-feco``). Most lie in the middle band with the command
+   engine, beside map copy A's pins and in the bank channels.
+
+.. figure:: images/feco_d1_changes.png
+   :alt: Cells changed in revision 1 of D1
+
+   Revision 1 of D1 with the cells that its ECO added (by unit), resized
+   and removed (run 18, ``make image-feco DERIVATIVE=d1``).
 
 ``make image-feco`` draws ``doc/images/feco_changes.png`` from revision 1's
 final DEF and the cell lists of ``make feco-eco-check``: every standard

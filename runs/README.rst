@@ -178,3 +178,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - unchanged
+   * - ``18_d1_functional_eco.rst`` (revision 1 of D1 for release 3.1: release 3.0's functional change on D1's routed layout, 313 cells changed; one start setting for the ECO's rules)
+     - GDS, project checks, hand-off views, whole sign-off with ``--record``
+     - +88.7 at 850 MHz (flow); sign-off +95.6 ps
+     - 0
+     - +11.9 (sign-off +10.3 ps)
+     - 0 at the global route of the 523 touched nets
+     - 0
+     - 16,811
