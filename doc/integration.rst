@@ -17,17 +17,19 @@ Derivative D1 is a separate hard macro for a later chip or stepping, with
 the same outline, pins and landing and a stronger power grid, and it is not
 one of these revisions (section Derivative D1). Release 3.0 adds revision
 1 of the 850 MHz revision, which refuses a setup of a session that is still
-valid (section Revision 1 of the 850 MHz revision). This page gives what the
-chip integrator needs beyond *Bosham-BAS interface*.
+valid (section Revision 1 of the 850 MHz revision). Release 3.1 makes the
+same change on D1's layout (section Revision 1 of D1). This page gives what
+the chip integrator needs beyond *Bosham-BAS interface*.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of the three revisions, of D1 and of
-revision 1 (``make handoff-base``, ``make handoff-eco``, ``make handoff-1ghz``,
-``make handoff-d1`` and ``make handoff-feco`` build one; D1's are in section
-Derivative D1). Each revision is named by its database,
-and its GDS and netlist are taken from beside it:
+both revisions 1 (``make handoff-base``, ``make handoff-eco``,
+``make handoff-1ghz``, ``make handoff-d1``, ``make handoff-feco`` and
+``make handoff-d1-feco`` build one; D1's are in section Derivative D1).
+Each revision is named by its database, and its GDS and netlist are taken
+from beside it:
 
 .. list-table::
    :header-rows: 1
@@ -52,10 +54,15 @@ and its GDS and netlist are taken from beside it:
      - 1176.5 ps
      - ``build/feco/final/bosham_bas.odb`` (``HANDOFF_FECO_DB``)
      - ``build/feco/handoff/``
+   * - Revision 1 of D1 (release 3.1)
+     - 1176.5 ps
+     - ``build/feco_d1/final/bosham_bas.odb`` (``HANDOFF_D1FECO_DB``)
+     - ``build/feco_d1/handoff/``
 
 A database is taken as it stands and never rebuilt. Only a missing one is
-built, by ``make finish``, ``make eco``, ``make eco-1ghz`` or ``make feco``, and a database named elsewhere
-through the variables is never built. Each folder holds:
+built, by ``make finish``, ``make eco``, ``make eco-1ghz``, ``make feco`` or
+``make feco DERIVATIVE=d1``, and a database named elsewhere through the
+variables is never built. Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -851,3 +858,164 @@ must still be generated again, since the logic changed too.
 
 These are the chains of run 16's final build, traced from its routed
 netlist by ``make feco-checks``.
+
+Revision 1 of D1
+----------------
+
+Release 3.1 makes the change of revision 1 of the 850 MHz revision on D1
+(*Bosham-BAS specification*, section Release 3.1). It is made by an ECO on
+D1's signed-off routed layout, runs at 1176.5 ps and reads 1 in ``ID``
+bits 15:8. A chip that takes D1 for its grid uses revision 1 of D1 in its
+place, with the same floorplan, abstract and landing.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+Revision 1 of D1 behaves exactly as revision 1 of the 850 MHz revision
+(section Revision 1 of the 850 MHz revision, What the chip sees). Its
+patches and reference netlist are release 3.0's. The driver rules stay the
+same: read ``ID`` once at start-up, tear a session down before its number
+or its pair is reused, and on a revision that reads 1 in ``ID`` bits 15:8
+read ``SESSION_CMD`` after each setup. The field names the function, so
+both revisions 1 read 1 there. The base, the 850 MHz revision, the 1 GHz
+revision and D1 as released still read 0.
+
+Grid, landing and clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO keeps D1's supply wiring on every layer, and the chip lands on
+revision 1 of D1 as on D1, every 43.2 um at the rows of section Power. Its
+sign-off holds each rail to 1.25% at those points and drops 1.1134% on VDD
+and 1.0859% on VSS (run 18), against D1's 1.1133% and 1.0857% (run 14).
+The chip's grid and package keep their own 1.25%.
+
+The clock tree's cells are D1's, and the six new registers hang on
+existing leaf nets. The MAC neighbours therefore stay matched to 1.x's
+figures. ``make feco-checks DERIVATIVE=d1`` holds the mean ``core_clk``
+arrival within 5 ps of the 1.x base at every corner, over every register
+and over the 1,364 port registers, and reports the shift from D1 beside it:
+
+.. list-table:: Mean ``core_clk`` arrival of revision 1 of D1, ps (run 18)
+   :header-rows: 1
+
+   * - Corner
+     - Every register
+     - Against 1.x
+     - From D1
+     - Port registers
+     - Against 1.x
+     - From D1
+   * - SS
+     - 205.2
+     - +0.9
+     - +0.3
+     - 200.9
+     - +1.0
+     - +0.4
+   * - TT
+     - 152.8
+     - +1.4
+     - +0.2
+     - 149.9
+     - +1.5
+     - +0.2
+   * - FF
+     - 124.5
+     - +1.9
+     - +0.1
+     - 122.4
+     - +2.2
+     - +0.2
+
+All layers change
+~~~~~~~~~~~~~~~~~
+
+D1 holds no spare cells either, so revision 1 of D1 changes every layer up
+to M7: 225 cells are added, 81 removed, 5 resized and 2 moved, and 523
+nets are routed again (run 18). It needs a full mask set. The outline, the
+pins, the macros, the clock tree's cells and the supply wiring on M1 to M9
+are D1's.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds the views of revision 1 of D1 with the others
+(``make handoff-d1-feco`` for this revision alone), in the format of the
+other revisions, from ``build/feco_d1/final/bosham_bas.odb`` into
+``build/feco_d1/handoff/``, with the check results in
+``build/feco_d1/handoff_work/``. The folder holds the GDS, the abstract,
+the Liberty views at SS, TT and FF, the netlist, the parasitics, the
+constraints per mode and corner, and the scan chain file. Its timing views,
+netlist and parasitics are its own. Its abstract is D1's:
+``make handoff-d1-feco-lef`` compares the two and found no difference
+(``PASS no differences``, run 18).
+
+Drop at twice the pitch and at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO moves D1's drop by less than 0.002% in every case that section
+Derivative D1 gives, each run on revision 1 of D1's layout with outputs of
+its own. The 1 GHz workload's power is 62.94 mW, and at the landing pitch
+VDD stays just over the block's 1.25%, as in D1. In percent of 0.7 V,
+VDD / VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Landed every
+     - Revision 1 of D1 (run 18)
+     - D1 (run 14)
+   * - 850 MHz (sign-off)
+     - 43.2 um
+     - 1.1134% / 1.0859%
+     - 1.1133% / 1.0857%
+   * - 1 GHz
+     - 43.2 um
+     - 1.2556% / 1.2316%
+     - 1.2557% / 1.2317%
+   * - 850 MHz
+     - 86.4 um
+     - 1.5393% / 2.4846%
+     - 1.539% / 2.484%
+   * - 1 GHz
+     - 86.4 um
+     - 1.7414% / 2.7684%
+     - 1.742% / 2.769%
+
+Scan chains
+~~~~~~~~~~~
+
+Revision 1 of D1 has D1's 16 chains with six more flops. The new registers
+joined chains 8 to 11, those nearest where they were placed among D1's
+cells, and every chain keeps D1's order. The other 12 chains are D1's
+unchanged. Chain 9 takes the same two flops at the same positions as in
+revision 1 of the 850 MHz revision, but chains 8, 10 and 11 differ, so that
+revision's test patterns do not apply, and patterns must be generated for
+this netlist.
+``make handoff-d1-feco-chains`` writes the chain file and a table against
+D1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Length in D1
+     - Length in revision 1 of D1
+     - New flops (position from ``scan_in``, counted from 1)
+   * - 8
+     - 735
+     - 736
+     - ``u_cmd.check_req[2]`` (404)
+   * - 9
+     - 724
+     - 726
+     - ``u_cmd.check_busy`` (152), ``u_cmd.check_req[0]`` (590)
+   * - 10
+     - 741
+     - 742
+     - ``u_cmd.check_req[3]`` (204)
+   * - 11
+     - 748
+     - 750
+     - ``u_cmd.check_req[1]`` (168), ``u_cmd.refused`` (540)

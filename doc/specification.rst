@@ -961,3 +961,116 @@ From run 16, on the 850 MHz revision's layout at 1176.5 ps:
 
 The supply wiring on M1 to M7 (73,171 shapes) equals the start's, and the
 macros and the 786 clock-tree cells are unchanged.
+
+Release 3.1
+-----------
+
+Release 3.1 carries release 3.0's change onto derivative D1's signed-off
+routed layout. The result is revision 1 of D1 (``bosham_bas_d1_feco`` in
+the flow and sign-off). A chip that takes D1 for its grid would otherwise
+lose the protection against a stale setup that revision 1 of the 850 MHz
+revision gives (section Release 3.0). D1 as released, the base, the
+850 MHz revision and the 1 GHz revision do not carry the change.
+
+The function is exactly release 3.0's. No patch in ``eco/feco`` was added
+or changed, the patched RTL, model and bench are the same copy, and the
+reference netlist is the same build with the same SHA-256. ``ID`` bits 15:8
+read 1, as in revision 1 of the 850 MHz revision, because the field names
+the function and not the layout.
+
+Making the change on D1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make feco DERIVATIVE=d1`` runs the stages of section Release 3.0 (patch,
+route, repair and finish) with D1's finished database as the start. One
+start setting (``FECO_START``) names every start file: D1's final database,
+DEF and netlist, and the parasitics that D1's hold stage extracted from the
+same wires before fill. Each rule first checks the start's stage stamp and
+refuses a start that names the other layout or lacks a file. Revision 1 of
+D1 builds into ``build/feco_d1`` and shares only the patched sources and
+the reference synthesis in ``build/feco``. The derivative's name enters
+its stage stamps, and its stages read D1's settings overlay.
+
+D1's netlist is not the 850 MHz revision's. Its hold buffers and its SLVT
+trunk buffer differ, so the edit is found afresh against D1's netlist.
+Before any layout, the comparison lists 657 points and 6 new registers and
+writes 210 cells to add, 81 to remove and 115 pins to move, the same edit
+size as on the 850 MHz revision. The patched start equals the reference on
+all 12,771 points on new words, and the formal points check lists exactly
+release 3.0's 657 points with none undecided (run 18).
+
+The rules are release 3.0's, counted on D1. At most 1% of D1's 56,523
+standard cells may change (565). The macros, pins, outline, supply wiring
+on every layer and the 786 clock-tree cells stay as they are. The new
+registers hang on existing ``core_clk`` leaf nets and join the nearest
+chains of D1's order. Those chains are not all the ones that revision 1 of
+the 850 MHz revision uses (chains 8 to 11 here, against 9 to 11).
+
+D1's grid is denser over the SRAMs, with M5 to M7 straps inside every
+footprint, so the touched nets are judged at global route before detailed
+routing (``make feco-route-global DERIVATIVE=d1`` stops there). Of the 523
+nets to route again, 87 cross an SRAM footprint or the 5 um beside it, and
+they take 4,515 um of the 16,537 um of global route. The router refuses a
+route with overflow, and it found none. The detailed route left no router
+marker (run 18).
+
+Targets
+~~~~~~~
+
+The targets are D1's:
+
+- setup at SS with 5% OCV and 35 ps uncertainty, and hold at FF
+- insertion delay of ``core_clk`` at most 350 ps at SS, and the port skew
+  of D1's sign-off
+- SLVT share at most 32%, the port budgets, and scan shift on every chain
+- static drop at most 1.25% per rail, fed at the chip's landing points
+- mean ``core_clk`` arrival within 5 ps of the 1.x base at every corner,
+  over every register and over the port registers
+
+Figures
+~~~~~~~
+
+From run 18, on D1's layout at 1176.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Logic edit
+     - 210 cells added (6 registers), 81 removed, 115 pins moved
+   * - Layout
+     - 121 start pins rewired, no start cell moved, new cells at most
+       2.98 um from their targets, 523 nets routed again with no router
+       marker
+   * - Repair
+     - one round for slew, load and hold on 44 nets, which brought the
+       added cells to 225 and resized 5 cells and moved 2
+   * - Changed instances
+     - 313 of 56,523 (0.55%: 225 added, 81 removed, 5 resized, 2 moved),
+       limit 565
+   * - Setup / hold, flow
+     - +88.7 ps / +11.9 ps
+   * - Setup / hold, sign-off
+     - +95.6 ps / +10.3 ps, SIGNOFF PASS
+   * - Insertion delay, SLVT share
+     - 251.3 ps latest at SS, 0.29%
+   * - Port skew of ``core_clk`` at SS
+     - 12.3 ps, target 30 ps
+   * - Mean clock arrival against D1, SS / TT / FF
+     - +0.3 / +0.2 / +0.1 ps over all registers, +0.4 / +0.2 / +0.2 ps
+       over the 1,364 port registers
+   * - Mean clock arrival against 1.x, SS / TT / FF
+     - +0.9 / +1.4 / +1.9 ps over all registers, +1.0 / +1.5 / +2.2 ps
+       over the port registers, limit 5 ps
+   * - Drop at the landing, VDD / VSS
+     - 1.1134% / 1.0859%, limit 1.25%
+   * - Scan
+     - 16 chains, chains 9 and 11 two flops longer, 8 and 10 one
+   * - Equivalence with the reference netlist
+     - EQUIVALENT
+
+The supply wiring on M1 to M7 (104,193 shapes on 13 layers, D1's fixed
+vias in the SRAM straps included) equals the start's, and M8 and M9, the
+ports, the outline and the clock tree are unchanged against D1's routed
+DEF. The 10 macros and the 786 clock-tree cells are unchanged.

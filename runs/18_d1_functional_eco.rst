@@ -47,8 +47,8 @@ passed. D1 as released was rebuilt with run 14's netlist, DEF and GDS
 The edit
 --------
 
-D1's netlist differs from the 850 MHz revision's in its scan order, its
-2,480 hold buffers and its SLVT trunk buffer, so ``make feco-diff
+D1's netlist differs from the 850 MHz revision's in its 2,480 hold
+buffers and its SLVT trunk buffer (its chains keep the 1.x order), so ``make feco-diff
 DERIVATIVE=d1`` compared D1's start with the reference netlist afresh. The
 trial, before any layout::
 
