@@ -506,8 +506,9 @@ and 17.
        they are. The derivative's name enters the stage stamps.
      - Both revisions built in one folder, each netlist, DEF and GDS at
        its own run's SHA-256: revision 1 of the 850 MHz revision rebuilt
-       after D1's with run 16's files (run 18), and the release run (run
-       19).
+       after D1's with run 16's files (run 18), the release run, and a
+       clean clone that built revision 1 of D1 before the 850 MHz
+       revision's (run 19).
    * - G3
      - D1's sign-off configuration brings the frozen RTL's design, the 1.x
        netlist, D1's released files and a frozen start of the 1.x base.
@@ -549,4 +550,7 @@ and 17.
      - Two runs side by side, nothing else beside the release run, started
        early in the session. If it cannot end before the landing mark,
        the session lands with its state recorded.
-     - Length and peak memory of the release run (run 19).
+     - Length and peak memory of the release run (run 19): started
+       9 minutes into its session with nothing beside it, six SIGNOFF
+       PASS in 1 h 20 min 54 s, used memory at most 35,226 MiB, largest
+       process 11.0 GiB.

@@ -336,11 +336,16 @@ checkout of the release commit.
        made in the same run.
 
    * - 3.1
-     - in preparation
+     - ``4dbbf78``
      - Adds revision 1 of D1, release 3.0's functional change on D1's
        routed layout (run 18), with its hand-off views, and one start
        setting with folders of their own for the functional ECO's rules.
-     - Run 19.
+       Later commits change documents and run records only.
+     - The six configurations SIGNOFF PASS, 1 h 20 min 54 s, largest
+       process 11.0 GiB, every project check passing. The five earlier
+       layouts and their hand-off files equal a rebuild of release 3.0
+       (83 of 83 files), revision 1 of D1's layout is run 18's, and both
+       revisions 1 keep their files when built in either order (run 19).
 
 Release 2.1 matches D1's clock arrival to 1.x's. D1's grid adds
 capacitance to the clock trunk, which left its mean ``core_clk`` arrival
@@ -361,6 +366,12 @@ project's 15-core, 47 GB machine; they vary from machine to machine and
 with the other load on it. The maximum resident set is that of the largest
 single process. Figures:
 
+- ``make signoff SIGNOFF_FLAGS=--release`` of the six configurations from
+  a clean checkout of ``4dbbf78`` (run 19): 1 h 20 min 54 s, largest
+  process 11,575,308 KiB (11.0 GiB), used memory at most 35,226 MiB in
+  20-second samples, nothing else beside it. The rebuild of the six
+  layouts took about 8 minutes, the three pairs of sign-off runs 25, 23
+  and 22 minutes, and ``make handoff`` afterwards 6 min 34 s.
 - ``make signoff SIGNOFF_FLAGS=--release`` of the five configurations from
   a clean checkout of ``21b1abe`` (run 17): 2 h 19 min 32 s, largest
   process 10.8 GB, used memory at most 33.9 GB with revision 1's two

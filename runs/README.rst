@@ -186,3 +186,11 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0 at the global route of the 523 touched nets
      - 0
      - 16,811
+   * - ``19_release_3_1.rst`` (release 3.1 at ``4dbbf78``: the six configurations with ``--release`` from a clean checkout, 1 h 20 min 54 s; release 3.0 rebuilt equal; both revisions 1 in either order)
+     - GDS, hand-off views, whole sign-off of six configurations
+     - unchanged (runs 09, 14, 16 and 18)
+     - 0
+     - unchanged (runs 09, 14, 16 and 18)
+     - 0
+     - 0
+     - unchanged

@@ -57,11 +57,13 @@ chip must land (*Bosham-BAS integration notes*, section Power).
 
 ## Status
 
-The table's figures are those of release 3.0, commit `21b1abe`, whose
-release run signed off the five configurations with SIGNOFF PASS from a
-clean checkout (run 17). Closed are revision 1's functional change and
-hand-off views (runs 16 and 17), and D1's clock arrival, within 5 ps of
-1.x's since release 2.1 (run 14). Release 3.1: in preparation.
+The table's figures are those of release 3.1, commit `4dbbf78`, whose
+release run signed off the six configurations with SIGNOFF PASS from a
+clean checkout in 1 h 20 min 54 s (run 19); the five earlier layouts are
+release 3.0's byte for byte. Closed are revision 1 of D1 and its hand-off
+views (runs 18 and 19), revision 1 of the 850 MHz revision (runs 16 and
+17), and D1's clock arrival, within 5 ps of 1.x's since release 2.1 (run
+14).
 
 Open, in full in *Bosham-BAS status and open items*:
 
