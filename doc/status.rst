@@ -404,6 +404,8 @@ single process. Figures:
 - The sign-off of revision 1 alone with ``--record`` (run 16): 25 min 47 s
   under GNU time, on a build made beforehand. The sign-off of the first
   build took 21 min 39 s before it failed.
+- ``.ci/run`` on a clean clone of ``7cf0f24``, the record of release 3.1:
+  7 min 01 s, 25 of 25 steps (run 19).
 - ``.ci/run`` on a clean clone of ``21b1abe``: 9 min 40 s, 22 of 22 steps
   (run 17).
 - ``.ci/run`` on a clean clone of ``bb17c6a``: 9 min 37 s, 16 of 16 steps.

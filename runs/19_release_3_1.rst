@@ -134,6 +134,12 @@ as in run 18. The Liberty
 views are written one corner a session (``flow/7_timing_model.tcl``), so
 the fast view carries the fast corner's delays.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``7cf0f24`` (this record's commit, whose
+code is ``4dbbf78``'s) passed 25 of 25 steps in 7 min 01 s.
+
 What was not run
 ----------------
 
