@@ -230,6 +230,13 @@ Open items
   3.76%). Derivative D1 picks the SRAM pins up at more points and adds M5
   to M8 over and beside the SRAMs, and drops 1.11% / 1.09%
   at the landing at 850 MHz (run 14).
+- **Release 1.0's run record.** The run-time list below gives release
+  1.0's release run as 35 min 46 s from a clean checkout of ``d874041``,
+  while the releases table names ``c3d5cf3`` as release 1.0 and the
+  message of commit ``d874041``, which records that release, gives 1 h
+  12 min. The run's own log is not in the repository, so the two are not
+  reconciled here (``d874041`` changes only the README after
+  ``c3d5cf3``).
 - **One mutant survives**: a part-select bounds compare in a lane's TID
   compare that is true for every input. The tool's proof timed out on it,
   so it counts as a survivor; the bars pass in all three configurations
