@@ -19,7 +19,7 @@ SYNTH_CORE_PERIOD_PS := 1176.5
 
 # Top-level parameters for trial builds, such as SYNTH_PARAMETERS=LANES=7 (the RTL's own by default)
 SYNTH_PARAMETERS ?=
-SYNTH_SDC := constraints/$(TOP)_func.sdc
+SYNTH_SDC := constraints/freeze/$(TOP)_func.sdc
 SYNTH_DIR := $(BUILD_TOP)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS := $(RTL) $(SYNTH_SDC) tools/synth.tcl scripts/unit_cells.py $(SYNTH_LIBS)
