@@ -23,8 +23,8 @@ all: place
 DERIVATIVE ?=
 ifeq ($(DERIVATIVE),d1)
 LAYOUT_DIR := $(BUILD)/$(TOP)_d1
-LAYOUT_SDC := constraints/$(TOP)_func_eco.sdc
-TREE_SDC := constraints/$(TOP)_func.sdc
+LAYOUT_SDC := constraints/freeze/$(TOP)_func_eco.sdc
+TREE_SDC := constraints/freeze/$(TOP)_func.sdc
 TREE_SIZE := 1
 FLOW_SCRIPTS := flow/d1
 PDN_SCRIPT := flow/d1/2_pdn.tcl

@@ -22,10 +22,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have only a typical timing view, so they get 10% in place of 5%
+# The SRAMs have only a typical timing view, so their delays get 10% in place
+# of 5%, and their setup and hold checks are lengthened by 10% as well
 foreach macro {fakeram_256x64 fakeram7_64x28 fakeram7_64x256} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # Port budgets count from the mean clock arrival at the registers

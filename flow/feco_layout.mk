@@ -4,7 +4,7 @@
 # of the layout it comes from can run: its content enters the patch stamp, and
 # a missing or mismatched start stops the stage.
 FECO_EDITS := $(FECO_EDITS_OUT)
-FECO_SDC ?= constraints/$(TOP)_func_eco.sdc
+FECO_SDC ?= constraints/freeze/$(TOP)_func_eco.sdc
 FECO_PLACE_REACH ?= 5
 FECO_PERIOD_PS ?= 1176.5
 FECO_ROUNDS ?= 3

@@ -1,7 +1,7 @@
 # Layout flow: floorplan, power grid, placement, clock tree, routing, finish
 
 LAYOUT_NETLIST ?= $(BUILD_TOP)/synth/$(TOP).v
-LAYOUT_SDC ?= constraints/$(TOP)_func.sdc
+LAYOUT_SDC ?= constraints/freeze/$(TOP)_func.sdc
 LAYOUT_DIR ?= $(BUILD_TOP)
 FLOORPLAN_DIR := $(LAYOUT_DIR)/floorplan
 PDN_DIR := $(LAYOUT_DIR)/pdn
