@@ -31,11 +31,10 @@ synth: $(SYNTH_NETLIST)
 # The stamp changes only when the content of an input, a setting or the tool's version changes
 synth-inputs:
 	@mkdir -p $(SYNTH_DIR)
-	@{ gatesyn --version; echo "period $(SYNTH_CORE_PERIOD_PS) threads $(THREADS) parameters $(SYNTH_PARAMETERS)"; \
-	   sha256sum $(SYNTH_INPUTS); } > $(SYNTH_DIR)/inputs.sha256.new
-	@if cmp -s $(SYNTH_DIR)/inputs.sha256.new $(SYNTH_DIR)/inputs.sha256; then \
-	  rm -f $(SYNTH_DIR)/inputs.sha256.new; \
-	else mv -f $(SYNTH_DIR)/inputs.sha256.new $(SYNTH_DIR)/inputs.sha256; fi
+	@new=$(SYNTH_DIR)/inputs.sha256.new.$$$$; \
+	{ gatesyn --version; echo "period $(SYNTH_CORE_PERIOD_PS) threads $(THREADS) parameters $(SYNTH_PARAMETERS)"; \
+	  sha256sum $(SYNTH_INPUTS); } > $$new; \
+	if cmp -s $$new $(SYNTH_DIR)/inputs.sha256; then rm -f $$new; else mv -f $$new $(SYNTH_DIR)/inputs.sha256; fi
 
 $(SYNTH_DIR)/inputs.sha256: synth-inputs ;
 
