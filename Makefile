@@ -44,6 +44,7 @@ endif
 -include flow/landing.mk
 -include flow/ir_analysis.mk
 -include flow/d1.mk
+-include flow/mend.mk
 -include flow/feco.mk
 -include flow/feco_layout.mk
 -include flow/feco_checks.mk
@@ -58,8 +59,8 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 CI_STEPS := unit bench-check bench-bad place equivalence early floorplan-check floorplan-check-bad scan-sim scan-sim-bad xprop xprop-bad limits-check-bad power-tables-bad ir-layers-bad clock-arrival-check-bad \
-  feco-bench feco-failing-case feco-unit feco-xprop feco-model-test feco-checks-bad \
-  feco-start-check-bad feco-checks-bad-d1 feco-bench-d1
+  feco-failing-case feco-unit feco-xprop feco-model-test feco-checks-bad feco-start-check-bad feco-checks-bad-d1 \
+  mend-failing-case mend-checks-2 mend-checks-3 mend-bench-feco mend-bench-d1
 
 unit:
 	@set -e; scripts=$$(ls tests/unit/run_*.sh 2>/dev/null); \
@@ -69,10 +70,10 @@ unit:
 bench:
 	bash tests/run_bench.sh
 
-bench-check:
+bench-check: mend-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci
 
-early: place
+early: place mend-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_TOP)/place/$(TOP)_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
 ci:
@@ -123,6 +124,7 @@ signoff-run-d1-feco:
 signoff: finish eco eco-1ghz finish-d1
 	$(SUBMAKE) --no-print-directory feco
 	$(SUBMAKE) --no-print-directory feco DERIVATIVE=d1
+	$(SUBMAKE) --no-print-directory mend
 	@status=0; \
 	$(SUBMAKE) --no-print-directory -j $(SIGNOFF_SIDE_RUNS) -k -O signoff-run-1ghz signoff-run-d1 signoff-run-feco signoff-run-d1-feco \
 	  signoff-run-base signoff-run-eco \
@@ -133,5 +135,6 @@ signoff: finish eco eco-1ghz finish-d1
 	$(SUBMAKE) --no-print-directory -k d1-checks || status=1; \
 	$(SUBMAKE) --no-print-directory -k feco-checks || status=1; \
 	$(SUBMAKE) --no-print-directory -k feco-checks DERIVATIVE=d1 || status=1; \
+	$(SUBMAKE) --no-print-directory mend-checks || status=1; \
 	echo "signoff: exit $$status"; \
 	exit $$status

@@ -1,5 +1,7 @@
 # Functional ECO: revision 1 of the 850 MHz revision (release 3.0), or of
-# derivative D1 with DERIVATIVE=d1 (release 3.1)
+# derivative D1 with DERIVATIVE=d1 (release 3.1). With MEND set, the same
+# rules carry release 3.2's delimiter mend into the start that it names
+# (flow/mend.mk), which selects the start, folders and patches.
 
 # Start and folders
 # The start is named once, as a stem whose .odb, .def and .v lie in one
@@ -8,7 +10,8 @@
 # of the other revision stops every rule that reads it. The patched sources
 # and the reference synthesis are shared by both revisions; the edit, the
 # layout stages, the checks and the hand-off views are each revision's own.
-ifeq ($(DERIVATIVE),d1)
+ifneq ($(MEND),)
+else ifeq ($(DERIVATIVE),d1)
 FECO_START := $(BUILD)/$(TOP)_d1/final/$(TOP)
 FECO_START_SPEF = $(patsubst %/final/$(TOP),%/hold/$(TOP),$(FECO_START)).spef
 FECO_START_STAGE := flow/6_finish.tcl
@@ -28,8 +31,8 @@ FECO_START_DEF = $(FECO_START).def
 
 # $(1): start stem
 define feco_start_check
-	python3 scripts/check_feco_start.py --start $(1) --spef $(FECO_START_SPEF) --stage $(FECO_START_STAGE) \
-	  $(if $(DERIVATIVE),--derivative $(DERIVATIVE))
+	python3 scripts/check_feco_start.py --start $(1) --spef $(FECO_START_SPEF) $(addprefix --stage ,$(FECO_START_STAGE)) \
+	  $(if $(DERIVATIVE),--derivative $(DERIVATIVE)) $(if $(MEND),--label "$(FECO_START_LABEL)")
 endef
 
 feco-start-check:
@@ -68,9 +71,11 @@ feco-start-check-bad:
 # The patched sources: a copy of the frozen RTL, model, bench and tests with
 # every patch of eco/feco applied. The copy is made again whenever a patch or
 # a copied file changes.
-FECO_DIR := $(BUILD)/feco
+FECO_DIR ?= $(BUILD)/feco
 FECO_SRC := $(FECO_DIR)/src
-FECO_PATCHES := $(sort $(wildcard eco/feco/*.patch))
+FECO_PATCHES ?= $(sort $(wildcard eco/feco/*.patch))
+FECO_IDLE ?= eco/feco/idle.txt
+FECO_POINTS ?= eco/feco/points.txt
 FECO_COPIED := rtl model tb tests/xprop tests/model tests/unit
 FECO_SRC_INPUTS := $(FECO_PATCHES) $(sort $(shell find $(FECO_COPIED) -type f -not -name '*.patch'))
 
@@ -80,9 +85,8 @@ feco-src: $(FECO_SRC)/inputs.sha256.done
 
 feco-src-inputs:
 	@mkdir -p $(FECO_SRC)
-	@sha256sum $(FECO_SRC_INPUTS) > $(FECO_SRC)/inputs.sha256.new
-	@if cmp -s $(FECO_SRC)/inputs.sha256.new $(FECO_SRC)/inputs.sha256; then rm -f $(FECO_SRC)/inputs.sha256.new; \
-	else mv -f $(FECO_SRC)/inputs.sha256.new $(FECO_SRC)/inputs.sha256; fi
+	@new=$(FECO_SRC)/inputs.sha256.new.$$$$; sha256sum $(FECO_SRC_INPUTS) > $$new; \
+	if cmp -s $$new $(FECO_SRC)/inputs.sha256; then rm -f $$new; else mv -f $$new $(FECO_SRC)/inputs.sha256; fi
 
 $(FECO_SRC)/inputs.sha256: feco-src-inputs ;
 
@@ -108,12 +112,13 @@ FECO_DIFF_DIR := $(FECO_LAYOUT_DIR)/diff
 FECO_EDITS_OUT := $(FECO_DIFF_DIR)/edits.tcl
 FECO_DIFF_LIBS := $(SYNTH_LVT_LIBS) $(SYNTH_SLVT_LIBS) $(call vt_libs,RVT) $(SYNTH_MACRO_LIBS)
 FECO_DIFF = python3 scripts/eco_patch.py --start $(FECO_START_DEF) --reference $(FECO_REFERENCE) \
-  $(addprefix --lib ,$(FECO_DIFF_LIBS)) --idle eco/feco/idle.txt --words 16384 --hold scan_en --skip-port 'scan_out*'
+  $(addprefix --lib ,$(FECO_DIFF_LIBS)) --idle $(FECO_IDLE) --words 16384 --hold scan_en --skip-port 'scan_out*' \
+  $(addprefix --permute ,$(FECO_PERMUTE)) $(FECO_DIFF_OPTIONS)
 
 feco-diff: feco-synth
 	$(call feco_start_check,$(FECO_START))
 	mkdir -p $(FECO_DIFF_DIR)
-	@{ sha256sum $(FECO_START_DEF) $(FECO_REFERENCE) eco/feco/idle.txt scripts/eco_patch.py; } > $(FECO_DIFF_DIR)/inputs.sha256.new
+	@{ sha256sum $(FECO_START_DEF) $(FECO_REFERENCE) $(FECO_IDLE) $(FECO_PERMUTE) scripts/eco_patch.py; } > $(FECO_DIFF_DIR)/inputs.sha256.new
 	@if cmp -s $(FECO_DIFF_DIR)/inputs.sha256.new $(FECO_DIFF_DIR)/inputs.sha256 && test -s $(FECO_EDITS_OUT); then \
 	  rm -f $(FECO_DIFF_DIR)/inputs.sha256.new; echo "feco-diff: up to date"; \
 	else \
@@ -123,9 +128,9 @@ feco-diff: feco-synth
 	  mv -f $(FECO_DIFF_DIR)/inputs.sha256.new $(FECO_DIFF_DIR)/inputs.sha256; \
 	  grep '^\[' $(FECO_DIFF_DIR)/diff.log; cat $(FECO_DIFF_DIR)/report.txt; \
 	fi
-	@cmp -s $(FECO_DIFF_DIR)/points.txt eco/feco/points.txt \
-	  || { echo "FAIL the changed points differ from eco/feco/points.txt:"; diff eco/feco/points.txt $(FECO_DIFF_DIR)/points.txt | head -n 20; exit 1; }
-	@echo "feco-diff: $$(grep -vc '^#' eco/feco/points.txt) changed points, as listed in eco/feco/points.txt"
+	@cmp -s $(FECO_DIFF_DIR)/points.txt $(FECO_POINTS) \
+	  || { echo "FAIL the changed points differ from $(FECO_POINTS):"; diff $(FECO_POINTS) $(FECO_DIFF_DIR)/points.txt | head -n 20; exit 1; }
+	@echo "feco-diff: $$(grep -vc '^#' $(FECO_POINTS)) changed points, as listed in $(FECO_POINTS)"
 
 # Bad case: one pin move of the edit left out must be found on the check's words
 feco-diff-bad: feco-synth
@@ -158,14 +163,16 @@ feco-xprop: feco-src
 	  XPROP_BENCH="$(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(FECO_SRC)/tests/xprop/xprop_reset_tb.sv"
 
 feco-model-test: feco-src
-	bash tests/feco/run_model_test.sh
+	FECO_SRC=$(FECO_SRC) bash tests/feco/run_model_test.sh
 
 # Each revision's design description and bench, as sign-off takes them
 SIGNOFF_FECO_CONFIG := signoff/$(TOP)_feco.toml
 SIGNOFF_D1_FECO_CONFIG := signoff/$(TOP)_d1_feco.toml
+FECO_SIGNOFF_CONFIG ?= $(SIGNOFF_FECO_CONFIG)
 .PHONY: feco-bench-d1 feco-checks-bad-d1
 feco-bench: feco-src
-	$(SIGNOFF) run $(SIGNOFF_FECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/feco_bench_ci
+	$(SIGNOFF) run $(FECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$(if $(MEND),mend_$(MEND),feco)_bench_ci
 
 feco-bench-d1: feco-src
 	$(SIGNOFF) run $(SIGNOFF_D1_FECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/d1_feco_bench_ci

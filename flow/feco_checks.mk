@@ -6,9 +6,9 @@
 FECO_CHECK_DIR := $(FECO_LAYOUT_DIR)/check
 FECO_CHECK_START = $(FECO_START)
 FECO_CHECK_FINAL := $(FECO_LAYOUT_DIR)/final/$(TOP)
-FECO_CHECK_REFERENCE := $(BUILD)/feco/synth/$(TOP).v
-FECO_CHECK_PERIOD_PS := 1176.5
-FECO_CHECK_SDC := constraints/$(TOP)_func_eco.sdc
+FECO_CHECK_REFERENCE = $(FECO_REFERENCE)
+FECO_CHECK_PERIOD_PS = $(FECO_PERIOD_PS)
+FECO_CHECK_SDC = $(FECO_SDC)
 FECO_CHECK_CASES := tests/cases/feco
 # Cases cut from the selected revision's own start and cells
 FECO_LAYOUT_CASES := tests/cases/feco$(if $(DERIVATIVE),_$(DERIVATIVE))
@@ -31,7 +31,6 @@ feco-checks-bad: $(FECO_CHECK_BAD_TARGETS)
 # Changed points
 # The start and final netlists may differ only at the points listed beside
 # the patch, and at every one of them.
-FECO_POINTS := eco/feco/points.txt
 # $(1): found points, $(2): listed points, $(3): netlist
 check_feco_points = python3 scripts/check_feco_points.py --found $(1) --listed $(2) --netlist $(3) \
   $(addprefix --macro ,$(MACRO_CELLS))

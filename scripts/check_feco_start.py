@@ -5,7 +5,7 @@ The start is a stem whose .odb, .def and .v lie in one folder beside that
 stage's stamp (inputs.sha256), with the parasitics of the same wires. The
 stamp's first line ends with the derivative's name where the layout is a
 derivative, and its other lines list the stage's inputs, the stage script
-among them.
+and any settings file that tells apart starts of one stage among them.
 """
 
 import argparse
@@ -26,8 +26,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--start", required=True, help="stem of the start's files")
     parser.add_argument("--spef", required=True, help="parasitics of the start")
-    parser.add_argument("--stage", required=True, help="stage script that wrote the start")
+    parser.add_argument("--stage", required=True, action="append",
+                        help="stage script that wrote the start, or a settings file of that stage (repeatable)")
     parser.add_argument("--derivative", default="", help="derivative name, empty for a revision of the 1.x layout")
+    parser.add_argument("--label", default="", help="name of the start in the messages")
     args = parser.parse_args()
 
     files = [args.start + ext for ext in (".odb", ".def", ".v")] + [args.spef]
@@ -50,14 +52,15 @@ def main():
 
     found = DERIVATIVE.search(lines[0])
     named = found.group(1) if found else ""
-    layout = f"derivative {args.derivative}" if args.derivative else "the 850 MHz revision"
+    layout = args.label or (f"derivative {args.derivative}" if args.derivative else "the 850 MHz revision")
     if named != args.derivative:
         what = f"names derivative {named}" if named else "names no derivative"
         fail(f"start of {layout}: {stamp} {what}")
-    if args.stage not in inputs:
-        fail(f"start of {layout}: {stamp} lists no {args.stage}, so another stage wrote it")
+    for stage in args.stage:
+        if stage not in inputs:
+            fail(f"start of {layout}: {stamp} lists no {stage}, so another stage wrote it")
 
-    print(f"PASS start of {layout}: {args.start} (.odb, .def, .v, parasitics {args.spef}), written by {args.stage}")
+    print(f"PASS start of {layout}: {args.start} (.odb, .def, .v, parasitics {args.spef}), written by {' with '.join(args.stage)}")
 
 
 if __name__ == "__main__":

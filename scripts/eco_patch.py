@@ -396,7 +396,14 @@ def main():
     parser.add_argument('--break-edit', type=int, default=0, help='leave out this pin move (a bad case)')
     parser.add_argument('--hold', action='append', default=[], help='input port held at 0')
     parser.add_argument('--skip-port', action='append', default=[], help='output ports left out')
+    parser.add_argument('--permute', help='registers whose bits the changed logic reads in another order')
+    parser.add_argument('--small-bits', type=int, default=0,
+                        help='also give register buses numbers below 2^N in a quarter of the words')
+    parser.add_argument('--force-point', action='append', default=[],
+                        help='register whose input counts as changed although the words may not show it')
     args = parser.parse_args()
+    global WIDE_BITS
+    WIDE_BITS = args.small_bits
 
     # Words on which a check found a difference join the next attempt, so
     # that a net that agreed with the reference only by chance is told apart
@@ -425,6 +432,39 @@ def read_idle(path):
     return values, excluded
 
 
+def read_permutation(path, start_registers):
+    """Lines 'TARGET SOURCE [whole]': logic that read register TARGET now reads SOURCE; * stands for the same
+    text in both. Lines marked whole may also be applied to a point's whole fan-in at once."""
+    pairs = {}
+    whole = set()
+    for number, line in enumerate(open(path), start=1):
+        line = line.split('#')[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        if len(fields) not in (2, 3) or fields[2:] not in ([], ['whole']):
+            sys.exit('eco_patch: %s:%d: line not understood: %s' % (path, number, line))
+        target, source = fields[:2]
+        pattern = re.compile(re.escape(target).replace(r'\*', '(.+?)') + '$')
+        found = 0
+        for key in sorted(start_registers):
+            match = pattern.match(key)
+            if not match:
+                continue
+            other = source
+            for group in match.groups():
+                other = other.replace('*', group, 1)
+            if other not in start_registers:
+                sys.exit('eco_patch: %s:%d: no register %s for %s' % (path, number, other, key))
+            pairs[('register', key)] = ('register', other)
+            if fields[2:]:
+                whole.add(('register', key))
+            found += 1
+        if not found:
+            sys.exit('eco_patch: %s:%d: no register matches %s' % (path, number, target))
+    return pairs, whole
+
+
 def seeded_word(key, seed, width):
     digest = hashlib.shake_256(repr((seed, key)).encode()).digest(width // 8)
     return int.from_bytes(digest, 'little')
@@ -440,7 +480,17 @@ def source_word(key, seed, width):
     bus, bit = match.group(1), int(match.group(2))
     small = seeded_word(('small', bus, bit), seed, width) if bit < 4 else 0
     mode = seeded_word(('mode', bus), seed, width)
-    return (mode & small) | (~mode & word & ((1 << width) - 1))
+    value = (mode & small) | (~mode & word & ((1 << width) - 1))
+    if not WIDE_BITS:
+        return value
+    # With --small-bits, half of the other words hold a number below 2^N,
+    # so that compares of lengths against small limits meet their edges
+    wide_mode = seeded_word(('wide', bus), seed, width) & ~mode
+    wide = seeded_word(('wide', bus, bit), seed, width) if bit < WIDE_BITS else 0
+    return (value & ~wide_mode) | (wide_mode & wide)
+
+
+WIDE_BITS = 0
 
 
 LOADED = {}
@@ -540,6 +590,19 @@ def run(args, seeds):
         simulation.run()
     note('simulated both netlists on %d words, twice' % words)
 
+    # The start with the permuted registers read in place of the listed ones
+    permuted_start = None
+    whole_start = None
+    pairs = {}
+    if args.permute:
+        pairs, whole = read_permutation(args.permute, start_registers)
+        permuted_start = Simulation(start, library, words, lambda key: full_source(pairs.get(key, key)))
+        permuted_start.run()
+        whole_start = Simulation(start, library, words,
+                                 lambda key: full_source(pairs[key] if key in whole else key))
+        whole_start.run()
+        note('simulated the start with %d registers permuted, %d of them also alone' % (len(pairs), len(whole)))
+
     # Changed points
     start_points = points(start, library, args.skip_port)
     reference_points = points(reference, library, args.skip_port)
@@ -549,6 +612,8 @@ def run(args, seeds):
             changed.append(key)
         elif full_start.value(point_net(start, start_points[key])) != \
                 full_reference.value(point_net(reference, where)):
+            changed.append(key)
+        elif key[0] == 'register' and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.force_point):
             changed.append(key)
     gone = sorted(set(start_points) - set(reference_points))
     note('%d changed points, %d new registers' % (len(changed), len(new_registers)))
@@ -562,17 +627,31 @@ def run(args, seeds):
     start_driver = start.drivers(library)
     start_loads = start.loads(library)
 
+    start_nets = {net for pins in start.pins.values() for net in pins.values()}
+    start_nets.update(port_net(start, port) for port in start.ports_in + start.ports_out)
+
     def patch(forbid):
         added = collections.OrderedDict()
         new_nets = []
+        skipped = [0]
         rewired = {}
         value = {}            # start net -> its function after the patch
         index = {}            # function -> a start or new net that has it
         redirect = {}         # start net -> net that its loads now read
 
+        # Names of a start that an earlier ECO made are skipped
         def new_net():
-            name = 'feco_net_%d' % (len(new_nets) + 1)
+            number = len(new_nets) + 1 + skipped[0]
+            while 'feco_net_%d' % number in start_nets:
+                number += 1
+                skipped[0] += 1
+            name = 'feco_net_%d' % number
             new_nets.append(name)
+            return name
+
+        def new_cell(name):
+            while name in start.cells or name in added:
+                name += '_r'
             return name
 
         # A word of all zeros or all ones can also be a wide gate by chance, so
@@ -641,7 +720,7 @@ def run(args, seeds):
                         connections[pin] = new_net()
                         reference_nets[item] = connections[pin]
                         remember(connections[pin], full_reference.value(item), reference.cells[cell_name].startswith('TIE'))
-                added[new_cell_name(cell_name)] = (reference.cells[cell_name], cell_name, connections)
+                added[new_cell(new_cell_name(cell_name))] = (reference.cells[cell_name], cell_name, connections)
             return reference_nets[net]
 
         def reads(net):
@@ -666,6 +745,15 @@ def run(args, seeds):
                 continue
             stack.extend(item for pin, item in start.pins[source[0]].items() if pin in cell['inputs'])
 
+        settled = set()
+        if permuted_start is not None:
+            forced = {key for key in changed if key[0] == 'register' and
+                      any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.force_point)}
+            settled = permute_pass(start, library, start_driver, start_loads, full_start, permuted_start, whole_start, pairs, whole,
+                                   forced,
+                                   full_reference, reference, reference_points, start_points, changed,
+                                   added, rewired, remember, new_net, note)
+
         # Walk the start logic in order with the patched inputs. Where a net of
         # that fan-in misses its target, first try to move one input pin of its
         # cell to a net that pairs with the old one on the idle words (an inserted
@@ -677,13 +765,13 @@ def run(args, seeds):
             master = start.cells[name]
             cell = library[master]
             pins = start.pins[name]
-            inputs = {pin: value[pins[pin]] if pin in pins else 0 for pin in cell['inputs']}
+            inputs = {pin: value[rewired.get((name, pin), pins[pin])] if pin in pins else 0 for pin in cell['inputs']}
             outputs = [item for item in cell['outputs'] if item in pins]
-            targets_here = [reference_by_idle.get(idle_start.value(pins[item])) if pins[item] in cone else None
-                            for item in outputs]
+            targets_here = [reference_by_idle.get(idle_start.value(pins[item]))
+                            if pins[item] in cone and pins[item] not in settled else None for item in outputs]
             unique = len(outputs) == 1 and targets_here[0] is not None and len(targets_here[0]) == 1
             redirected = {pin: value[redirect[pins[pin]]] for pin in cell['inputs']
-                          if pin in pins and pins[pin] in redirect}
+                          if pin in pins and pins[pin] in redirect and (name, pin) not in rewired}
             if redirected and name not in forbid:
                 # a load of a net with a new function reads it only where that serves its own target
                 newer = dict(inputs)
@@ -704,7 +792,7 @@ def run(args, seeds):
                 net = pins[pin]
                 function_of = full_start.functions_of(master, pin)
                 function = function_of(inputs)
-                targets = reference_by_idle.get(idle_start.value(net)) if net in cone else None
+                targets = reference_by_idle.get(idle_start.value(net)) if net in cone and net not in settled else None
                 if targets is not None and len(targets) == 1 and next(iter(targets)) != function:
                     target = next(iter(targets))
                     moved = False
@@ -829,6 +917,383 @@ def run(args, seeds):
     return True
 
 
+
+
+def permute_pass(start, library, driver, loads, full, permuted_all, permuted, permuted_registers, whole, forced,
+                 full_reference, reference,
+                 reference_points, start_points, changed, added, rewired, remember, new_net, note):
+    """Changed points whose new function is the start's own with the permuted registers read in place of
+    the listed ones. Logic that only those points read takes the permuted inputs where it stands; where
+    other loads share it, the points' loads move to a net of the permuted function, or to a copy of its
+    driver. Returns the nets of those points' fan-in, which the walk then leaves alone."""
+    def combinational(name):
+        cell = library.get(start.cells[name])
+        return cell is not None and not cell['sequential'] and not is_macro(cell)
+
+    explained = []
+    for key in changed:
+        if key not in start_points:
+            continue
+        where = start_points[key]
+        net = point_net(start, where)
+        want = full_reference.value(point_net(reference, reference_points[key]))
+        if permuted.value(net) == want and (full.value(net) != want or key in forced):
+            explained.append(where)
+
+    settled = set()
+    cone_cells = set()
+    stack = [point_net(start, where) for where in explained]
+    while stack:
+        net = stack.pop()
+        if net in settled:
+            continue
+        settled.add(net)
+        source = driver.get(net)
+        if source is None or not combinational(source[0]):
+            continue
+        cone_cells.add(source[0])
+        cell = library[start.cells[source[0]]]
+        stack.extend(item for pin, item in start.pins[source[0]].items() if pin in cell['inputs'])
+
+    port_loads = collections.defaultdict(list)
+    for port in start.ports_out:
+        port_loads[port_net(start, port)].append(('PORT', port))
+
+    def loads_of(net):
+        return loads.get(net, []) + port_loads.get(net, [])
+
+    by_function = collections.defaultdict(list)
+    for net in sorted(driver):
+        by_function[full.value(net)].append(net)
+    for port in start.ports_in:
+        by_function[full.value(port_net(start, port))].append(port_net(start, port))
+
+    sigma_pins = set(explained)
+    converted = set()
+    frozen = set()
+    pinned = set()
+    copies = {}
+    copy_values = {}
+    moved_cells = set()
+
+    def fan_in(net, limit=400):
+        cells = set()
+        stack = [net]
+        while stack:
+            item = stack.pop()
+            source = driver.get(item)
+            if source is None or not combinational(source[0]) or source[0] in cells:
+                continue
+            cells.add(source[0])
+            if len(cells) > limit:
+                return None
+            cell = library[start.cells[source[0]]]
+            stack.extend(value for pin, value in start.pins[source[0]].items() if pin in cell['inputs'])
+        return cells
+
+    domain = {key[1] for key in permuted_registers}
+    mapped_all = {key[1]: value[1] for key, value in permuted_registers.items()}
+    mapped_whole = {key[1]: value[1] for key, value in permuted_registers.items() if key in whole}
+    whole_domain = set(mapped_whole)
+    support = {}
+
+    def support_of(net):
+        if net in support:
+            return support[net]
+        stack = [(net, False)]
+        while stack:
+            item, done = stack.pop()
+            if item in support and not done:
+                continue
+            source = driver.get(item)
+            if source is None:
+                support[item] = frozenset()
+                continue
+            name = source[0]
+            if not combinational(name):
+                cell = library.get(start.cells[name])
+                support[item] = frozenset([register_key(name)]) if cell and cell['sequential'] else frozenset([name])
+                continue
+            cell = library[start.cells[name]]
+            inputs = [value for pin, value in start.pins[name].items() if pin in cell['inputs']]
+            if done:
+                found = set()
+                for value in inputs:
+                    found |= support[value]
+                support[item] = frozenset(found)
+            else:
+                stack.append((item, True))
+                stack.extend((value, False) for value in inputs if value not in support)
+        return support[net]
+
+    def permuted_net(net, reader, sim=None):
+        sim = sim or permuted
+        mapped = mapped_all if sim is permuted_all else mapped_whole
+        target = sim.value(net)
+        # a net that reads no permuted register keeps its function, which for
+        # the whole-fan-in pass is told from the structure, since its words
+        # seldom show the change
+        if (sim is permuted and not support_of(net) & whole_domain) or (sim is permuted_all and target == full.value(net)):
+            return net
+        if (id(sim), net) in copies:
+            return copies[(id(sim), net)]
+        # a net of the same function on these words must also read the mapped registers
+        wanted = frozenset(mapped.get(item, item) for item in support_of(net))
+        # Only a net of a few sources is told apart from others on these words
+        # for certain; a wider one is copied
+        for candidate in by_function.get(target, []) if len(wanted) <= 6 else []:
+            if support_of(candidate) != wanted:
+                continue
+            cells = fan_in(candidate)
+            if cells is None or reader in cells or cells & converted or cells & moved_cells:
+                continue
+            frozen.update(cells)
+            pinned.add(candidate)
+            remember(candidate, full.value(candidate))
+            copies[(id(sim), net)] = candidate
+            return candidate
+        source = driver.get(net)
+        if source is None or not combinational(source[0]):
+            sys.exit('eco_patch: no net has the permuted function of %s' % net)
+        name, out_pin = source
+        master = start.cells[name]
+        cell = library[master]
+        connections = {}
+        for pin, item in start.pins[name].items():
+            if pin in cell['inputs']:
+                connections[pin] = permuted_net(item, name, sim)
+        outputs = {}
+        for pin in cell['outputs']:
+            if pin in start.pins[name]:
+                connections[pin] = new_net()
+                outputs[pin] = connections[pin]
+        unit = name.rpartition('.')[0]
+        copy = (unit + '.' if unit else '') + 'feco_permuted_%d' % (len(copies) + 1)
+        while copy in start.cells or copy in added:
+            copy += '_r'
+        added[copy] = (master, name, connections)
+        for pin, item in outputs.items():
+            remember(item, sim.value(start.pins[name][pin]))
+            copy_values[item] = sim.value(start.pins[name][pin])
+        copies[(id(sim), net)] = outputs[out_pin]
+        return outputs[out_pin]
+
+    order = [name for name in topological(start, library, driver) if name in cone_cells]
+    for name in reversed(order):
+        cell = library[start.cells[name]]
+        pins = start.pins[name]
+        affected = [pins[pin] for pin in cell['outputs'] if pin in pins and support_of(pins[pin]) & whole_domain]
+        wanting = {net: [load for load in loads_of(net) if load in sigma_pins] for net in affected}
+        if not any(wanting.values()):
+            continue
+        whole = name not in frozen and all(len(wanting[net]) == len(loads_of(net)) and net not in pinned for net in affected)
+        if whole:
+            converted.add(name)
+            sigma_pins.update((name, pin) for pin in cell['inputs'] if pin in pins)
+            continue
+        for net in affected:
+            for load in wanting[net]:
+                rewired[load] = permuted_net(net, load[0])
+                moved_cells.add(load[0])
+
+    # Permuted loads of register, macro and port nets
+    for load in sorted(sigma_pins):
+        if load in rewired:
+            continue
+        net = port_net(start, load[1]) if load[0] == 'PORT' else start.pins[load[0]][load[1]]
+        source = driver.get(net)
+        if source is not None and combinational(source[0]):
+            continue
+        if support_of(net) & whole_domain:
+            rewired[load] = permuted_net(net, load[0])
+            moved_cells.add(load[0])
+
+    moved = len([load for load in rewired if load in sigma_pins])
+    note('%d changed points are the start with the registers permuted: %d cells take the permuted inputs, '
+         '%d pins move' % (len(explained), len(converted), moved))
+
+    # Points that read both orders, such as the FCS, whose start value follows
+    # the length while its step reads the data, and every register loaded
+    # under an enable that the data can stall. Of the pins in such a point's
+    # fan-in that read a net of the permuted registers alone from logic that
+    # reads other sources too, those that bring the point nearer to the
+    # reference take the permuted function, one pin at a time or else two,
+    # and the point must then equal the reference.
+    def evaluate(net, overrides, memo):
+        stack = [net]
+        while stack:
+            item = stack[-1]
+            if item in memo:
+                stack.pop()
+                continue
+            source = driver.get(item)
+            if source is None or not combinational(source[0]):
+                memo[item] = full.value(item)
+                stack.pop()
+                continue
+            name, pin = source
+            cell = library[start.cells[name]]
+            pins = start.pins[name]
+            waiting = [pins[other] for other in cell['inputs'] if other in pins and (name, other) not in overrides
+                       and pins[other] not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            inputs = {other: overrides[(name, other)] if (name, other) in overrides else
+                      memo[pins[other]] if other in pins else 0 for other in cell['inputs']}
+            memo[item] = full.functions_of(start.cells[name], pin)(inputs)
+        return memo[net]
+
+    def pure(net):
+        found = support_of(net)
+        return bool(found) and found <= domain and permuted_all.value(net) != full.value(net)
+
+    def final(load):
+        target = rewired[load]
+        return copy_values.get(target, full.value(target))
+
+    changed_pins = {start_points[key] for key in changed if key in start_points}
+    point_pins = set(start_points.values())
+    reach = {}
+
+    def reaches_unchanged(net):
+        if net in reach:
+            return reach[net]
+        seen = set()
+        stack = [net]
+        found = False
+        while stack and not found:
+            item = stack.pop()
+            if item in seen:
+                continue
+            seen.add(item)
+            if reach.get(item):
+                found = True
+                break
+            for load in loads_of(item):
+                if load in point_pins or load[0] == 'PORT':
+                    if load not in changed_pins:
+                        found = True
+                        break
+                    continue
+                name = load[0]
+                if not combinational(name):
+                    continue
+                cell = library[start.cells[name]]
+                stack.extend(value for pin, value in start.pins[name].items() if pin in cell['outputs'])
+        reach[net] = found
+        return found
+
+    mixed = 0
+    left = []
+    overrides = {load: final(load) for load in rewired}
+    solved = []
+    pending = []
+    for key in changed:
+        if key not in start_points or start_points[key] in explained:
+            continue
+        where = start_points[key]
+        cells = fan_in(point_net(start, where), limit=5000)
+        if cells is None:
+            left.append(key)
+            continue
+        pending.append((len(cells), key, where, cells))
+    # narrow points first, so that a wide one cannot settle shared logic for them
+    for _, key, where, cells in sorted(pending):
+        point = point_net(start, where)
+        want = full_reference.value(point_net(reference, reference_points[key]))
+        candidates = []
+        for name in sorted(cells):
+            cell = library[start.cells[name]]
+            pins = start.pins[name]
+            if name in frozen or any(pure(pins[pin]) for pin in cell['outputs'] if pin in pins):
+                continue
+            candidates.extend((name, pin) for pin in cell['inputs'] if pin in pins and pure(pins[pin]))
+        if pure(point):
+            candidates.append(where)
+        candidates = [load for load in candidates if load not in overrides]
+
+        def miss(trial, point=point, where=where, want=want):
+            have = trial[where] if where in trial else evaluate(point, trial, {})
+            return bin(have ^ want).count('1')
+
+        def with_pins(trial, loads):
+            trial = dict(trial)
+            for load in loads:
+                net = port_net(start, load[1]) if load[0] == 'PORT' else start.pins[load[0]][load[1]]
+                trial[load] = permuted_all.value(net)
+            return trial
+
+        def keeps_solved(trial, loads):
+            touched = {load[0] for load in loads}
+            for other_point, other_where, other_want, other_cells in solved:
+                if touched & other_cells or other_where in loads:
+                    have = trial[other_where] if other_where in trial else evaluate(other_point, trial, {})
+                    if have != other_want:
+                        return False
+            return True
+
+        # First every such pin of a cell that reaches changed points alone,
+        # since a pin whose effect these words do not show is then still taken
+        chosen = dict(overrides)
+        best = miss(chosen)
+        def reader_safe(load):
+            if load == where or load[0] == 'PORT':
+                return True
+            cell = library[start.cells[load[0]]]
+            return not any(reaches_unchanged(net) for pin, net in start.pins[load[0]].items() if pin in cell['outputs'])
+
+        whole_set = [load for load in candidates if reader_safe(load)]
+        if best and whole_set:
+            trial = with_pins(chosen, whole_set)
+            if miss(trial) == 0 and keeps_solved(trial, whole_set):
+                chosen, best = trial, 0
+        while best:
+            trials = [(load,) for load in candidates if load not in chosen]
+            step = None
+            for picks in trials:
+                trial = with_pins(chosen, picks)
+                count = miss(trial)
+                if count < best and (step is None or count < step[0]) and keeps_solved(trial, picks):
+                    step = (count, picks)
+            if step is None and len(trials) <= 60:
+                for first, second in itertools.combinations([load for (load,) in trials], 2):
+                    trial = with_pins(chosen, (first, second))
+                    count = miss(trial)
+                    if count < best and (step is None or count < step[0]) and keeps_solved(trial, (first, second)):
+                        step = (count, (first, second))
+            if step is None:
+                break
+            best = step[0]
+            chosen = with_pins(chosen, step[1])
+        # A pin of a cell that reaches changed points alone, which these words
+        # leave without effect (the small numbers can mask it), still takes the
+        # permuted function where that keeps the point equal
+        if not best:
+            for load in whole_set:
+                if load in chosen:
+                    continue
+                trial = with_pins(chosen, (load,))
+                if miss(trial) == 0 and keeps_solved(trial, (load,)):
+                    chosen = trial
+        if best:
+            left.append(key)
+            continue
+        for load in chosen:
+            if load not in overrides:
+                rewired[load] = permuted_net(point_net(start, load) if load[0] != 'PORT' else port_net(start, load[1]),
+                                             load[0], permuted_all)
+                moved_cells.add(load[0])
+                overrides[load] = chosen[load]
+        solved.append((point, where, want, cells))
+        for name in cells:
+            cell = library[start.cells[name]]
+            settled.update(value for pin, value in start.pins[name].items() if pin in cell['outputs'])
+        mixed += 1
+    note('%d further changed points take the permuted function at some of their pins, %d are left; '
+         '%d cells copied in all' % (mixed, len(left), len(copies) - len(pinned)))
+    return settled
 
 
 def verify(args, start, reference, library, added, rewired, removed, reference_points, start_points,

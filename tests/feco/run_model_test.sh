@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Reference model self-test of release 3.0, on the patched model and test (make feco-src first)
+# Reference model self-test on a patched copy (make feco-src first), release 3.0's unless FECO_SRC names another
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-source=build/feco/src
-build=build/feco/model_test
+source=${FECO_SRC:-build/feco/src}
+build=$(dirname "$source")/model_test
 mkdir -p "$build"
 test -s "$source/model/bas_ref_model.sv" || { echo "model test: no patched copy, run make feco-src"; exit 1; }
 
