@@ -14,10 +14,15 @@ the lane's counters and the frame's single entry against typed-in values,
 besides the model's own checks. The lane agent gains a pause before a given
 beat, and each PPDU keeps the bytes of its frame. Applies on both steppings.
 
+The bench has twelve runs at most, so +delimiters runs the same cases ahead
+of another run (the errors run of the design descriptions) and tears their
+two sessions down before that run begins.
+
 diff -ru a/tb/bosham_bas_tb.sv b/tb/bosham_bas_tb.sv
 --- a/tb/bosham_bas_tb.sv
 +++ b/tb/bosham_bas_tb.sv
-@@ -25,4 +25,10 @@
+@@ -24,6 +24,12 @@
+   localparam logic [7:0] REG_FRAMES_SENT = 8'h23;
    localparam logic [7:0] REG_LANE_BASE = 8'h40;
  
 +  // Delimiter words of IEEE Std 802.11-2020, 9.7.1, byte 0 in bits 7:0
@@ -28,14 +33,18 @@ diff -ru a/tb/bosham_bas_tb.sv b/tb/bosham_bas_tb.sv
 +
    localparam int LATENCY_NONE = 0;
    localparam int LATENCY_FREE = 1;
-@@ -123,4 +129,6 @@
+   localparam int LATENCY_CONTENTION = 2;
+@@ -122,6 +128,8 @@
+     int latency_kind;
      int latency;
      frame_expect expected;
 +    octets_t received;
 +    bit received_null;
  
      function new();
-@@ -155,8 +163,10 @@
+       id = 0;
+@@ -154,10 +162,12 @@
+     int last_mpdu_beat;
      int position;
      bit hold;
 +    int pause_at;
@@ -46,28 +55,36 @@ diff -ru a/tb/bosham_bas_tb.sv b/tb/bosham_bas_tb.sv
 +      pause_at = -1;
        done_beat = 0;
        last_mpdu_beat = -1;
-@@ -467,5 +477,5 @@
+       position = 0;
+@@ -466,7 +476,7 @@
+         job = null;
          if (!lane_presenting[l] && lane_jobs[l].size() > 0 && !lane_hold) begin
            job = lane_jobs[l][0];
 -          if (job.hold || (lane_gap_percent > 0 && random.chance(lane_gap_percent))) begin
 +          if (job.hold || job.position == job.pause_at || (lane_gap_percent > 0 && random.chance(lane_gap_percent))) begin
              job = null;
            end
-@@ -768,4 +778,6 @@
+         end
+@@ -767,6 +777,8 @@
+     end
      p = inflight.pop_front();
      p.frame_end = now;
 +    p.received = bytes;
 +    p.received_null = got_null;
  
      for (int l = 0; l < LANES; l++) begin
-@@ -1474,4 +1486,6 @@
+       if (p.listed[l] && (p.lane_done[l] < 0 || p.lane_done[l] >= now)) begin
+@@ -1473,6 +1485,8 @@
+     //                 pending setup, an access in the first cycle after it (S2)
      //   backpressure  random ba_tready, lane gaps, lanes stalled by full record queues
      //   random        random stations, sessions, line noise and back-pressure
 +    //   delimiters    the standard's null delimiter, EOF padding and delimiters of
 +    //                 48 and 4,100-byte MPDUs, typed in, on one lane each
  
      task run_workload();
-@@ -2665,4 +2679,148 @@
+       int lanes[$];
+@@ -2664,6 +2678,152 @@
+       lane_gap_percent = 0;
        check_registers();
      endtask
 +
@@ -213,12 +230,31 @@ diff -ru a/tb/bosham_bas_tb.sv b/tb/bosham_bas_tb.sv
 +      expect_one_entry("case C", p, 33, 3, 500, 64'hE0);
 +
 +      check_registers();
++      teardown_session(1, 20, 0);
++      teardown_session(70, 33, 3);
 +    endtask
    endclass
  
-@@ -2694,4 +2852,5 @@
+   bench_runs runs;
+@@ -2680,6 +2840,13 @@
+ 
+     runs = new();
+     runs.initial_reset();
++
++    // The delimiter cases ahead of another run, since the bench has twelve runs at most
++    if ($test$plusargs("delimiters")) begin
++      runs.run_delimiters();
++      runs.wait_quiet();
++    end
++
+     case (test_name)
+       "workload": runs.run_workload();
+       "latency": runs.run_latency();
+@@ -2693,6 +2860,7 @@
+       "reg_reset": runs.run_reg_reset();
        "backpressure": runs.run_backpressure();
        "random": runs.run_random();
 +      "delimiters": runs.run_delimiters();
        default: fail($sformatf("unknown run %s", test_name));
      endcase
+     runs.wait_quiet();

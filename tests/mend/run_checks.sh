@@ -4,8 +4,8 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 case ${1:-} in
-  2) stepping=mend; clock_design=design.json ;;
-  3) stepping=mend_r1; clock_design=design_feco.json ;;
+  2) stepping=mend; design=design_mend.json ;;
+  3) stepping=mend_r1; design=design_mend_feco.json ;;
   *) echo "usage: run_checks.sh 2|3"; exit 1 ;;
 esac
 copy=build/$stepping/src
@@ -57,19 +57,8 @@ rtl=$(python3 -c "import json; print(' '.join('$copy/' + f for f in json.load(op
 step xprop make --no-print-directory xprop THREADS=4 XPROP_RTL="$rtl" XPROP_LOG="$out/xprop/sim.log" \
   XPROP_BENCH="$(echo macros/*.sv) tests/unit/models/icg_model.sv $copy/tests/xprop/xprop_reset_tb.sv"
 
-# Every run of design_feco.json and the delimiters run, on the copy, at the stepping's own clock
-python3 - "$copy" "$clock_design" "$out/design.json" <<'PY'
-import json, sys
-copy, clock_design, target = sys.argv[1:]
-design = json.load(open('design_feco.json'))
-design['files'] = [f.replace('build/feco/src', copy) for f in design['files']]
-design['bench']['files'] = [f.replace('build/feco/src', copy) for f in design['bench']['files']]
-design['model'] = design['model'].replace('build/feco/src', copy)
-design['clocks'] = json.load(open(clock_design))['clocks']
-design['bench']['plusargs'].append('+test=delimiters +seed=13')
-json.dump(design, open(target, 'w'), indent=2)
-PY
-step bench env BENCH_DESIGN="$out/design.json" BENCH_BUILD="$out/bench" bash tests/run_bench.sh
+# Every run of the stepping's design description, the delimiter cases among them
+step bench env BENCH_DESIGN="$design" BENCH_BUILD="$out/bench" bash tests/run_bench.sh
 grep -E '^(PASS|FAIL)  \+' "$out/bench.log" | sed 's/^/      /'
 
 echo "revision $1: $failed failed"
