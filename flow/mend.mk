@@ -104,7 +104,7 @@ FECO_PERMUTE := eco/mend/permute.txt
 # The delimiter check is met too seldom on random words to show its change,
 # and lengths need small numbers to meet the compares' edges
 FECO_DIFF_OPTIONS := --force-point '*.b_delimiter_ok' --small-bits 10
-FECO_POINTS := eco/mend/points_rev$(MEND_REVISION).txt
+FECO_POINTS := eco/mend/points.txt
 FECO_SDC := $(MEND_$(MEND)_SDC)
 FECO_PERIOD_PS := $(MEND_$(MEND)_PERIOD_PS)
 FECO_SETUP_MARGIN := $(or $(MEND_$(MEND)_SETUP_MARGIN),5)

@@ -1,10 +1,29 @@
 include = "signoff/bosham_bas.limits.toml"
-design = "design.json"
+design = "design_mend.json"
 
+# Revision 2 of the base (release 3.2): standard delimiters, carried into the
+# base at 820 MHz by a functional ECO of its routed layout.
+# The folders are the ECO's own; a trial points them elsewhere with -D layout=FOLDER
+[vars]
+layout = "build/mend_base"
+reference = "build/mend/synth"
+start = "build/bosham_bas/final"
+
+# The reference netlist is the patched RTL synthesized with the frozen
+# settings, so the equivalence check compares the final netlist with it
 [files]
-synth = "build/bosham_bas/synth/bosham_bas.v"
-def = "build/bosham_bas/final/bosham_bas.def"
-gds = "build/bosham_bas/final/bosham_bas.gds"
+synth = "$reference/bosham_bas.v"
+def = "$layout/final/bosham_bas.def"
+gds = "$layout/final/bosham_bas.gds"
+
+# The ECO starts from the layout as signed off in release 3.1 and changes
+# logic, so placement and the netlist may change; macros, pins, outline, the
+# clock tree and the supply-only layers may not.
+[frozen]
+start = "$start/bosham_bas.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9"]
+reason = "functional ECO of the base on its routed layout for standard delimiters: ports, pins, outline, clock tree and the M8 and M9 supply straps stay as signed off in release 3.1"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -54,3 +73,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains, and the RTL only declares the ports (scan_out tied low)"
 
+# At most 1% of the start's standard cells may change, logic, moves and
+# repair together. The start's count (taps and fillers aside) is the ECO's
+# placed cells less those it added, plus those it removed.
+[[goal]]
+figure = "eco_changed_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.01

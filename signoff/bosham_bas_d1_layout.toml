@@ -1,26 +1,32 @@
 # Derivative D1's layout, modes and design: the part of its sign-off
 # configuration that the locked limits leave to the project, shared with the
 # configuration that lands it at twice the pitch (signoff/landing/)
-design = "design_eco.json"
+design = "design_mend_eco.json"
 
-# The layout folders of the build; a trial points them elsewhere with -D
-# layout=FOLDER (D1) and -D base=FOLDER (the 1.x base it keeps pins with)
+# Revision 2 of derivative D1 (release 3.2): standard delimiters, carried
+# into D1's layout by a functional ECO. D1's grid below M8 is held by the
+# project's own supply-wire check.
+# The folders are the ECO's own; a trial points them elsewhere with -D layout=FOLDER
 [vars]
-layout = "build/bosham_bas_d1"
-base = "build/bosham_bas"
+layout = "build/mend_d1"
+reference = "build/mend/synth"
+start = "build/bosham_bas_d1/final"
 
+# The reference netlist is the patched RTL synthesized with the frozen
+# settings, so the equivalence check compares the final netlist with it
 [files]
-synth = "$base/synth/bosham_bas.v"
+synth = "$reference/bosham_bas.v"
 def = "$layout/final/bosham_bas.def"
 gds = "$layout/final/bosham_bas.gds"
 
-# D1 keeps the 1.x base's ports, pin shapes and order (the M9 supply pins
-# among them) and outline. Its cells, clock tree and grid below M9 are new,
-# so nothing else is held.
+# The ECO starts from the layout as signed off in release 3.1 and changes
+# logic, so placement and the netlist may change; macros, pins, outline, the
+# clock tree and the supply-only layers may not.
 [frozen]
-start = "$base/final/bosham_bas.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "derivative D1 of the 1.x base: a new grid below the M9 pins, with placement, clock tree and routing redone; the outline, ports and pins, the M9 supply pins included, stay the base's so that the chip's floorplan, abstract and landing do not change"
+start = "$start/bosham_bas.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9"]
+reason = "functional ECO of derivative D1 on its routed layout for standard delimiters: ports, pins, outline, clock tree and the M8 and M9 supply straps stay as signed off in release 3.1"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -69,3 +75,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains, and the RTL only declares the ports (scan_out tied low)"
+
+# At most 1% of the start's standard cells may change, logic, moves and
+# repair together. The start's count (taps and fillers aside) is the ECO's
+# placed cells less those it added, plus those it removed.
+[[goal]]
+figure = "eco_changed_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.01

@@ -1,25 +1,29 @@
 include = "signoff/bosham_bas.limits.toml"
-design = "design_eco.json"
+design = "design_mend_eco.json"
 
-# The layout folders of the build; a trial points them elsewhere with -D layout=FOLDER
+# Revision 2 of the 850 MHz revision (release 3.2): standard delimiters,
+# carried into the timing ECO's layout by a functional ECO.
+# The folders are the ECO's own; a trial points them elsewhere with -D layout=FOLDER
 [vars]
-layout = "build/bosham_bas"
+layout = "build/mend_eco"
+reference = "build/mend/synth"
+start = "build/bosham_bas/eco"
 
+# The reference netlist is the patched RTL synthesized with the frozen
+# settings, so the equivalence check compares the final netlist with it
 [files]
-synth = "$layout/synth/bosham_bas.v"
-def = "$layout/eco/bosham_bas.def"
-gds = "$layout/eco/bosham_bas.gds"
+synth = "$reference/bosham_bas.v"
+def = "$layout/final/bosham_bas.def"
+gds = "$layout/final/bosham_bas.gds"
 
-# The ECO starts from the signed-off base, and may only resize, swap threshold
-# voltage and add buffers. The start is the base's routed database before
-# fill (the hold stage's DEF), because the ECO takes the fillers out and
-# fills again. Sign-off refuses a start equal to the final layout, which the
-# finished base DEF would be where the ECO repairs nothing. The run at
-# 850 MHz moves no cell of the base, so its placement is held too.
+# The ECO starts from the layout as signed off in release 3.1 and changes
+# logic, so placement and the netlist may change; macros, pins, outline, the
+# clock tree and the supply-only layers may not.
 [frozen]
-start = "$layout/hold/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-reason = "timing ECO of the 850 MHz revision on the routed base: RTL, floorplan, pins, power grid, clock tree and placement stay as signed off at 820 MHz"
+start = "$start/bosham_bas.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9"]
+reason = "functional ECO of the 850 MHz revision on its routed layout for standard delimiters: ports, pins, outline, clock tree and the M8 and M9 supply straps stay as signed off in release 3.1"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -40,14 +44,6 @@ sdc = ["constraints/bosham_bas_func_eco.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/bosham_bas_scan_shift.sdc"]
-
-# At most 3% of the base's standard cells may change. The base's count
-# (taps and fillers aside) is the ECO's placed cells less those it added,
-# plus those it removed.
-[[goal]]
-figure = "eco_changed_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
-max = 0.03
 
 # Register port crossing
 [[crossing]]
@@ -76,3 +72,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains, and the RTL only declares the ports (scan_out tied low)"
+
+# At most 1% of the start's standard cells may change, logic, moves and
+# repair together. The start's count (taps and fillers aside) is the ECO's
+# placed cells less those it added, plus those it removed.
+[[goal]]
+figure = "eco_changed_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.01

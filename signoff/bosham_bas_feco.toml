@@ -1,34 +1,30 @@
 include = "signoff/bosham_bas.limits.toml"
-design = "design_feco.json"
+design = "design_mend_feco.json"
 
-# The functional ECO's folders; a trial points them elsewhere with -D layout=FOLDER
+# Revision 3 of the 850 MHz revision (release 3.2): revision 1 with standard
+# delimiters, carried into revision 1's layout by a functional ECO. The six
+# registers of revision 1's setup check are in the start already.
+# The folders are the ECO's own; a trial points them elsewhere with -D layout=FOLDER
 [vars]
-layout = "build/feco"
-start = "build/bosham_bas/eco"
+layout = "build/mend_feco"
+reference = "build/mend_r1/synth"
+start = "build/feco/final"
 
 # The reference netlist is the patched RTL synthesized with the frozen
 # settings, so the equivalence check compares the final netlist with it
 [files]
-synth = "$layout/synth/bosham_bas.v"
+synth = "$reference/bosham_bas.v"
 def = "$layout/final/bosham_bas.def"
 gds = "$layout/final/bosham_bas.gds"
 
-# The ECO starts from the signed-off 850 MHz revision and changes logic, so
-# placement and the netlist may change; macros, pins, outline, the clock tree
-# and the supply-only layers may not.
+# The ECO starts from the layout as signed off in release 3.1 and changes
+# logic, so placement and the netlist may change; macros, pins, outline, the
+# clock tree and the supply-only layers may not.
 [frozen]
 start = "$start/bosham_bas.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-except = [
-  "u_cmd.check_busy$_SDFFE_PP0P_",
-  "u_cmd.check_req[0]$_SDFFE_PP0P_",
-  "u_cmd.check_req[1]$_SDFFE_PP0P_",
-  "u_cmd.check_req[2]$_SDFFE_PP0P_",
-  "u_cmd.check_req[3]$_SDFFE_PP0P_",
-  "u_cmd.refused$_SDFFE_PP0P_",
-]
-reason = "functional ECO of the 850 MHz revision on its routed layout: ports, pins, outline, clock tree and the M8 and M9 supply straps stay as signed off. The six registers of the setup check are new sinks of the clock tree, each on an existing core_clk leaf net with no new clock cell, so they are the only exception"
+reason = "functional ECO of revision 1 of the 850 MHz revision on its routed layout for standard delimiters: ports, pins, outline, clock tree and the M8 and M9 supply straps stay as signed off in release 3.1"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -49,14 +45,6 @@ sdc = ["constraints/bosham_bas_func_eco.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/bosham_bas_scan_shift.sdc"]
-
-# At most 1% of the start's standard cells may change, logic, moves and
-# repair together. The start's count (taps and fillers aside) is the ECO's
-# placed cells less those it added, plus those it removed.
-[[goal]]
-figure = "eco_changed_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
-max = 0.01
 
 # Register port crossing
 [[crossing]]
@@ -85,3 +73,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the chains, and the RTL only declares the ports (scan_out tied low)"
+
+# At most 1% of the start's standard cells may change, logic, moves and
+# repair together. The start's count (taps and fillers aside) is the ECO's
+# placed cells less those it added, plus those it removed.
+[[goal]]
+figure = "eco_changed_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.01
