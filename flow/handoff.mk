@@ -360,3 +360,56 @@ handoff-d1-feco-chains:
 D1_FECO_START_LEF := $(HANDOFF_D1_DIR)/$(TOP).lef
 handoff-d1-feco-lef: $(HANDOFF_D1FECO_DIR)/$(TOP).lef $(D1_FECO_START_LEF) scripts/compare_lef.py
 	python3 scripts/compare_lef.py $(D1_FECO_START_LEF) $< --labels d1 d1-feco -o $(HANDOFF_D1FECO_WORK)/lef_compare.txt
+
+# Release 3.2: the six layouts that carry standard delimiters (flow/mend.mk)
+# Each gets the full set of views in its own folder, and its abstract is
+# compared with its start's, which make builds from the start's database
+# where it is missing. Its scan chains are the start's, since the mend adds
+# and removes no register; the scan-shift check of its own checks shifts them.
+# $(1): name, $(2): start, $(3): core period, $(4): the start's hand-off revision
+define mend_handoff
+HANDOFF_$(1)_DB ?= $(BUILD)/mend_$(2)/final/$(TOP).odb
+HANDOFF_$(1)_DIR = $(BUILD)/mend_$(2)/handoff
+HANDOFF_$(1)_WORK = $(BUILD)/mend_$(2)/handoff_work
+HANDOFF_$(1)_PERIOD_PS := $(3)
+HANDOFF_$(1)_LABEL := mend-$(subst _,-,$(2))
+HANDOFF_$(1)_BUILD := mend-layout-$(2)
+HANDOFF_$(1)_BUILT := $(BUILD)/mend_$(2)/final/$(TOP).odb
+MEND_HANDOFF_START_$(1) := $(4)
+endef
+
+$(eval $(call mend_handoff,MBASE,base,1219.5,BASE))
+$(eval $(call mend_handoff,MECO,eco,1176.5,ECO))
+$(eval $(call mend_handoff,MECO1G,1ghz,1000,ECO1G))
+$(eval $(call mend_handoff,MFECO,feco,1176.5,FECO))
+$(eval $(call mend_handoff,MD1,d1,1176.5,D1))
+$(eval $(call mend_handoff,MD1FECO,d1_feco,1176.5,D1FECO))
+MEND_HANDOFFS := MBASE MECO MECO1G MFECO MD1 MD1FECO
+
+$(eval $(call handoff_revision,MBASE,mend-base))
+$(eval $(call handoff_revision,MECO,mend-eco))
+$(eval $(call handoff_revision,MECO1G,mend-1ghz))
+$(eval $(call handoff_revision,MFECO,mend-feco))
+$(eval $(call handoff_revision,MD1,mend-d1))
+$(eval $(call handoff_revision,MD1FECO,mend-d1-feco))
+
+# $(1): name
+define mend_handoff_lef
+.PHONY: handoff-lef-$(1)
+handoff-lef-$(1): $$(HANDOFF_$(1)_DIR)/$$(TOP).lef $$(HANDOFF_$$(MEND_HANDOFF_START_$(1))_DIR)/$$(TOP).lef scripts/compare_lef.py
+	python3 scripts/compare_lef.py $$(HANDOFF_$$(MEND_HANDOFF_START_$(1))_DIR)/$$(TOP).lef $$< \
+	  --labels start $$(HANDOFF_$(1)_LABEL) -o $$(HANDOFF_$(1)_WORK)/lef_compare.txt
+endef
+$(foreach name,$(MEND_HANDOFFS),$(eval $(call mend_handoff_lef,$(name))))
+
+.PHONY: handoff-mend handoff-sdc-check-mend integration-figures-mend
+handoff-mend: handoff-mend-base handoff-mend-eco handoff-mend-1ghz handoff-mend-feco handoff-mend-d1 handoff-mend-d1-feco \
+  $(addprefix handoff-lef-,$(MEND_HANDOFFS))
+handoff: handoff-mend
+handoff-sdc-check-mend: handoff-sdc-check-mend-base handoff-sdc-check-mend-eco handoff-sdc-check-mend-1ghz \
+  handoff-sdc-check-mend-feco handoff-sdc-check-mend-d1 handoff-sdc-check-mend-d1-feco
+handoff-sdc-check: handoff-sdc-check-mend
+
+integration-figures-mend:
+	$(SUBMAKE) --no-print-directory integration-figures HANDOFF_REVISIONS="$(MEND_HANDOFFS)" \
+	  INTEGRATION_FIGURES=$(BUILD)/mend_base/handoff_work/integration_figures.rst
