@@ -170,12 +170,15 @@ SIGNOFF_FECO_CONFIG := signoff/$(TOP)_feco.toml
 SIGNOFF_D1_FECO_CONFIG := signoff/$(TOP)_d1_feco.toml
 FECO_SIGNOFF_CONFIG ?= $(SIGNOFF_FECO_CONFIG)
 .PHONY: feco-bench-d1 feco-checks-bad-d1
+# Since release 3.2 the configurations name revision 3, so revision 1's own
+# design and bench checks run at the commit of release 3.1, 4dbbf78
 feco-bench: feco-src
-	$(SIGNOFF) run $(FECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/$(if $(MEND),mend_$(MEND),feco)_bench_ci
+	@test -n "$(MEND)" || { echo "feco-bench: revision 1 has no sign-off configuration since release 3.2; give MEND=START, or run it at 4dbbf78"; exit 1; }
+	$(SIGNOFF) run $(FECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mend_$(MEND)_bench_ci
 
-feco-bench-d1: feco-src
-	$(SIGNOFF) run $(SIGNOFF_D1_FECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/d1_feco_bench_ci
+feco-bench-d1:
+	@echo "feco-bench-d1: revision 1 of D1 has no sign-off configuration since release 3.2; use make mend-bench-d1, or run it at 4dbbf78"
+	@exit 1
 
 # The bad cases of revision 1 of D1's own checks
 feco-checks-bad-d1:

@@ -20,7 +20,7 @@ image-readme: $(FINAL_DB)
 # The functional ECO on its routed block: the cells that it added, resized or
 # removed, from the cell lists of make feco-eco-check, over the final DEF
 # (revision 1 of D1 with DERIVATIVE=d1)
-FECO_IMAGE := doc/images/feco$(if $(DERIVATIVE),_$(DERIVATIVE))_changes.png
+FECO_IMAGE := doc/images/$(if $(MEND),mend_$(MEND),feco$(if $(DERIVATIVE),_$(DERIVATIVE)))_changes.png
 FECO_IMAGE_DEF = $(FECO_LAYOUT_DIR)/final/$(TOP).def
 FECO_IMAGE_LOG = $(FECO_LAYOUT_DIR)/image/image_feco.log
 

@@ -922,10 +922,14 @@ def run(args, seeds):
 def permute_pass(start, library, driver, loads, full, permuted_all, permuted, permuted_registers, whole, forced,
                  full_reference, reference,
                  reference_points, start_points, changed, added, rewired, remember, new_net, note):
-    """Changed points whose new function is the start's own with the permuted registers read in place of
-    the listed ones. Logic that only those points read takes the permuted inputs where it stands; where
-    other loads share it, the points' loads move to a net of the permuted function, or to a copy of its
-    driver. Returns the nets of those points' fan-in, which the walk then leaves alone."""
+    """Changed points whose new function is the start's own logic reading other register bits.
+
+    A point equal to the start with the registers marked whole permuted (or named by --force-point) has
+    its fan-in take the permuted bits: logic that only such points read takes them where it stands, and
+    where other loads share a net, the points' loads move to a net of the permuted function, found or
+    copied. Any other changed point takes the permuted bits pin by pin, at pins that read a net of the
+    permuted registers alone, while that brings it to the reference on the words. Returns the nets of
+    the points' fan-in, which the walk then leaves alone."""
     def combinational(name):
         cell = library.get(start.cells[name])
         return cell is not None and not cell['sequential'] and not is_macro(cell)
