@@ -18,8 +18,11 @@ the same outline, pins and landing and a stronger power grid, and it is not
 one of these revisions (section Derivative D1). Release 3.0 adds revision
 1 of the 850 MHz revision, which refuses a setup of a session that is still
 valid (section Revision 1 of the 850 MHz revision). Release 3.1 makes the
-same change on D1's layout (section Revision 1 of D1). This page gives what
-the chip integrator needs beyond *Bosham-BAS interface*.
+same change on D1's layout (section Revision 1 of D1). Release 3.2 mends
+all six layouts, whose lanes now read the standard A-MPDU delimiter, as
+revisions 2 and 3 with the same floorplan, pins and abstracts (section
+Release 3.2). A chip takes release 3.2's layouts. This page gives what the
+chip integrator needs beyond *Bosham-BAS interface*.
 
 Hand-off views
 --------------
@@ -27,7 +30,9 @@ Hand-off views
 ``make handoff`` builds the views of the three revisions, of D1 and of
 both revisions 1 (``make handoff-base``, ``make handoff-eco``,
 ``make handoff-1ghz``, ``make handoff-d1``, ``make handoff-feco`` and
-``make handoff-d1-feco`` build one; D1's are in section Derivative D1).
+``make handoff-d1-feco`` build one; D1's are in section Derivative D1), and
+those of release 3.2's six layouts (``make handoff-mend``, section Release
+3.2).
 Each revision is named by its database, and its GDS and netlist are taken
 from beside it:
 
@@ -58,11 +63,19 @@ from beside it:
      - 1176.5 ps
      - ``build/feco_d1/final/bosham_bas.odb`` (``HANDOFF_D1FECO_DB``)
      - ``build/feco_d1/handoff/``
+   * - Release 3.2: revision 2 of the base, of the 850 MHz and 1 GHz
+       revisions and of D1, revision 3 of the 850 MHz revision and of D1
+     - the start's
+     - ``build/mend_START/final/bosham_bas.odb`` (``HANDOFF_MBASE_DB``,
+       ``HANDOFF_MECO_DB``, ``HANDOFF_MECO1G_DB``, ``HANDOFF_MD1_DB``,
+       ``HANDOFF_MFECO_DB``, ``HANDOFF_MD1FECO_DB``)
+     - ``build/mend_START/handoff/``, START being ``base``, ``eco``,
+       ``1ghz``, ``d1``, ``feco`` or ``d1_feco``
 
 A database is taken as it stands and never rebuilt. Only a missing one is
-built, by ``make finish``, ``make eco``, ``make eco-1ghz``, ``make feco`` or
-``make feco DERIVATIVE=d1``, and a database named elsewhere through the
-variables is never built. Each folder holds:
+built, by ``make finish``, ``make eco``, ``make eco-1ghz``, ``make feco``,
+``make feco DERIVATIVE=d1`` or ``make mend-layout-START``, and a database
+named elsewhere through the variables is never built. Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +108,8 @@ corner's clock-to-output and hide hold misses at the chip level. The
 driving-cell line is left out of those constraints, so that the port driver
 is not counted into every arc and then again by the chip. The cells take
 their SS, TT or FF library with the corner. The SRAMs have a typical view
-only, which the constraints derate by 10% at every corner. A view carries no
+only, whose delays and setup and hold checks the constraints derate by 10%
+at every corner. A view carries no
 clock period, so the base's and the 850 MHz revision's views of their one
 database are the same file, and the period reaches the chip through the
 constraints. The 1 GHz revision's views come from its own database.
@@ -240,7 +254,8 @@ reset's clock period, counted from the mean clock arrival.
      - the register port alone
      - the core keeps receiving and sending block acks
 
-Either reset can be asserted alone. The receive front end, the user-list
+Either reset can be asserted alone, and may be as short as one cycle of its
+own clock. The receive front end, the user-list
 source and the transmit framer must be held in ``core_rst_n`` too, since it
 is the streams' ARESETn. ``lane_tready``, ``ul_ready`` and ``ba_tvalid`` fall
 within two cycles of it, and stay low for 256 cycles after its release while
@@ -1019,3 +1034,58 @@ D1:
      - 748
      - 750
      - ``u_cmd.check_req[1]`` (168), ``u_cmd.refused`` (540)
+
+Release 3.2
+-----------
+
+Release 3.2 mends every released layout (*Bosham-BAS specification*,
+section Release 3.2). Each mended layout takes the place of its start with
+the same floorplan, pins, abstract, grid, landing and clock tree, so the
+chip's floorplan and the matching of its MAC neighbours stay as they are.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+The lanes read the A-MPDU delimiter of IEEE Std 802.11-2020 (*Bosham-BAS
+interface*, section A-MPDU subframe). The receive front end must send the
+delimiters as it receives them from the air. Revisions 0 and 1 refused
+nearly every standard delimiter and cut every MPDU, so a chip that used
+them acknowledged no MPDU of a standard A-MPDU. ``ID`` bits 15:8 read 2 on
+the base, the 850 MHz and 1 GHz revisions and D1, and 3 on the two
+revisions that check a setup. A driver reads ``ID`` once at start-up, and
+where bit 0 of the revision is set it reads ``SESSION_CMD`` after each
+setup (*Bosham-BAS interface*, section Commands).
+
+Timing
+~~~~~~
+
+The mode files now derate the SRAMs' setup and hold checks by 10%, as
+they derate the SRAMs' delays, and every hand-off view and stand-alone
+constraint file is written from them. Each layout was repaired and signed
+off under the derated checks (run 21). The block's ports keep their
+budgets.
+
+Abstract, grid and clock
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change adds, removes and resizes cells in the lanes and the register
+port and routes their nets again on M1 to M7 (434 to 507 changed cells of
+about 56,500, run 20). It needs a full mask set. The outline, pins,
+macros, clock tree's cells and supply wiring on every layer are the
+start's, and so is each abstract (``PASS no differences`` against the
+start's abstract for all six). The mean ``core_clk`` arrival of every
+mended layout is within 0.1 ps of its start's at SS, TT and FF, over every
+register and over the port registers (run 20), so the figures of sections
+Clocks and Derivative D1 hold.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds the views of the six mended layouts with the
+others (``make handoff-mend``, or ``make handoff-mend-base`` and so on for
+one), each in ``build/mend_START/handoff/`` with its check results in
+``build/mend_START/handoff_work/``: GDS, abstract, Liberty at SS, TT and
+FF, netlist, parasitics and the constraints per mode and corner.
+``make handoff-lef-MBASE`` and its five siblings compare each abstract with
+its start's. The scan chains are the start's, since no register is added
+or removed, and each layout's own checks shift every chain.

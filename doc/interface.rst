@@ -168,9 +168,13 @@ A register access that needs the core and arrives while the core is in reset
 or clearing waits, without ``reg_ack``, and runs once the core is ready. A
 command that the core had already run when a core reset hit it is lost with
 all other core state; if its request is still held it runs again on the
-cleared state, so it takes effect exactly once. A command that is in flight
-when ``reg_rst_n`` falls is completed by the core; its acknowledge is dropped,
-and the next request waits until that hand-shake has closed inside the block.
+cleared state, so it takes effect exactly once. Its acknowledge can still
+reach ``reg_ack`` up to four ``reg_clk`` cycles after ``core_rst_n`` falls. A
+command that is in flight when ``reg_rst_n`` falls is completed by the core;
+its acknowledge is dropped, and the next request waits until that hand-shake
+has closed inside the block.
+
+Either reset may be as short as one cycle of its own clock.
 
 Receive lanes
 -------------
@@ -184,47 +188,74 @@ listed lane that decoded nothing sends one beat with ``tkeep`` all zero and
 A lane holds ``lane_tready`` low at the first beat of a PPDU until its user
 list entry for that PPDU is present, and while a pending command holds off
 PPDUs that have not started (see *Commands*). It also holds it low while its
-record queue is full.
+record queue is full. It can also hold it low for a few cycles after a short
+MPDU, while that MPDU's verdict or map lookup is still pending.
 
 A-MPDU subframe
 ~~~~~~~~~~~~~~~
 
 Every subframe starts on a beat boundary with a 4-byte delimiter, followed by
 an MPDU of ``length`` bytes, followed by 0 to 3 pad bytes up to the next beat
-boundary. The delimiter fields are, with ``f = byte0 | byte1 << 8``:
+boundary. The delimiter is the one of IEEE Std 802.11-2020, section 9.7.1
+(A-MPDU format). With byte 0 in bits 7:0 of the lane word, its bits B0 to
+B31 are bits 0 to 31 of the word:
 
 .. list-table::
    :header-rows: 1
 
    * - Field
-     - Position
+     - Bits
      - Meaning
    * - EOF
-     - ``f[0]``
+     - B0
      - End of frame
    * - reserved
-     - ``f[1]``
+     - B1
      - Ignored
-   * - length
-     - ``f[15:2]``
-     - MPDU length in bytes, FCS included
+   * - MPDU Length
+     - B2 to B15
+     - MPDU length in bytes, FCS included, 0 to 16,383. B2 and B3 hold its
+       two high-order bits (length bits 13:12), and B4 to B15 its low twelve
+       bits (length bits 11:0)
    * - CRC
-     - byte 2
-     - CRC-8 of ``f``, below
+     - B16 to B23
+     - CRC-8 of B0 to B15, with c7 in B16
    * - signature
-     - byte 3
+     - B24 to B31
      - 0x4E
 
-The CRC-8 uses the generator x^8 + x^2 + x + 1 on the 16 bits of ``f`` from
-``f[0]`` to ``f[15]``. In Python::
+The CRC is the HT-SIG CRC of IEEE Std 802.11-2020, section 19.3.9.4.4 (CRC
+calculation for HT-SIG): the generator x^8 + x^2 + x + 1 over B0 to B15, B0
+first, with the register preset to ones and its output inverted, and c7 sent
+first. In Python, with ``b`` the word's bits 15:0::
 
-    c = 0xFF
-    for i in range(16):
-        feedback = ((c >> 7) & 1) ^ ((f >> i) & 1)
-        c = (c << 1) & 0xFF
-        if feedback:
-            c ^= 0x07
-    crc = c ^ 0xFF
+    def delimiter_crc(b):
+        c = 0xFF
+        for i in range(16):
+            feedback = ((c >> 7) & 1) ^ ((b >> i) & 1)
+            c = (c << 1) & 0xFF
+            if feedback:
+                c ^= 0x07
+        c ^= 0xFF
+        return int(f"{c:08b}"[::-1], 2)  # c7 in bit 0 of byte 2
+
+    def delimiter_word(length, eof):
+        b = eof | (length >> 12) << 2 | (length & 0xFFF) << 4
+        return 0x4E << 24 | delimiter_crc(b) << 16 | b
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delimiter
+     - Lane word
+   * - Null delimiter (length 0, EOF 0)
+     - 0x4E140000
+   * - EOF padding (length 0, EOF 1)
+     - 0x4E790001
+   * - 48-byte MPDU
+     - 0x4E660300
+   * - 4,100-byte MPDU
+     - 0x4E350044
 
 A delimiter is valid when its signature and CRC match. The lane reads a
 delimiter where one is expected:
@@ -254,7 +285,9 @@ Offsets are bytes from the start of the MPDU. The frame control ``FC`` is at
 0, the transmitter address ``A2`` at 10 to 15 and the sequence control at 22.
 The QoS control is at 24, or at 30 when ``FC`` has both To DS and From DS set
 (a fourth address is present). The sequence number ``SN`` is bits 15:4 of the
-sequence control, and the TID is bits 3:0 of the QoS control.
+sequence control, and the TID is bits 3:0 of the QoS control. The header runs
+to the end of the QoS control (26 bytes, or 32 with a fourth address), whether
+or not the Order bit is set.
 
 The FCS is the IEEE 802.3 CRC-32 (reflected generator 0xEDB88320, start
 0xFFFFFFFF) over all bytes of the MPDU, FCS included; the FCS is good when
@@ -292,8 +325,10 @@ User list
 
 The user list of a PPDU is one beat per station, each naming its lane, with
 ``ul_last`` on the final beat. A list with one station is a single beat with
-``ul_last`` high. Each lane appears at most once in a list; a beat whose
-``ul_lane`` is ``L`` or more is dropped. The block holds two lists, so the next
+``ul_last`` high. Each lane and each station appears at most once in a list.
+A beat whose ``ul_lane`` is ``L`` or more is dropped. Its ``ul_last`` still
+ends the list. A list with no lane left gets a null frame and counts in
+``PPDUS``. The block holds two lists, so the next
 PPDU's list can arrive while the current one is in use. Lists go into the two
 buffers in turn, and ``ul_ready`` is low while the buffer that the next list
 goes into still holds an earlier list. A list is held until its frame has been sent and every
@@ -410,8 +445,9 @@ Latency and throughput
 Latency is counted from the clock edge that accepts the final beat of the
 PPDU's last MPDU, on the latest lane to be done, to the edge that accepts
 ``ba_tlast``, with ``ba_tready`` held high and no register access. It is at
-most 64 cycles without contention, which means that no bank is offered more
-than one record every three cycles. Under contention the lanes are
+most 64 cycles without contention, which means that when the last MPDU ends,
+no lane has more than that MPDU's record still to retire. The last MPDUs of
+all lanes may end together, in one bank. Under contention the lanes are
 back-pressured, and the latency grows by about three cycles for each record
 still queued at a bank when the last MPDU ends. With ``ba_tready`` high the
 stream sends one beat per cycle once the entry data is ready.
@@ -445,8 +481,7 @@ Registers
    * - 0x01
      - ``ID``
      - R
-     - bits 7:0 ``LANES``, bits 15:8 revision (0 in 1.x and D1, 1 in
-       revision 1), bits 31:16 0xBA5B
+     - bits 7:0 ``LANES``, bits 15:8 revision (below), bits 31:16 0xBA5B
    * - 0x04
      - ``AP_ADDR_LO``
      - RW, command
@@ -467,9 +502,9 @@ Registers
      - ``SESSION_CMD``
      - W, command; R
      - write: bits 7:0 session, bits 15:8 station, bits 19:16 TID (0 to
-       7), bits 25:24 operation (1 setup, 2 teardown). Read: 0 in 1.x and
-       D1. In revision 1, bit 0 is 1 when the last setup was refused
-       (section Commands), other bits 0
+       7), bits 25:24 operation (1 setup, 2 teardown). Read: 0 in
+       revisions 0 and 2. In revisions 1 and 3, bit 0 is 1 when the last
+       setup was refused (section Commands), other bits 0
    * - 0x20
      - ``NO_SESSION_UPDATES``
      - R
@@ -503,9 +538,42 @@ Registers
      - R
      - Address mismatches on lane ``l``
 
-Every other number reads 0 and ignores writes, with an acknowledge. Every
-register and counter is 0 after a core reset (``STATUS`` and ``ID`` aside).
+Bits outside the fields named read 0, and writes ignore them. Every other
+number reads 0 and ignores writes, with an acknowledge. Every register and
+counter is 0 after a core reset (``STATUS`` and ``ID`` aside).
 Counters are 32 bits wide and wrap; software cannot write them.
+
+The revision in ``ID`` bits 15:8 tells a driver what the block does. Bit 0
+is set where a setup is checked and a teardown guarded (section Commands),
+and bit 1 where the lanes read the delimiter of section A-MPDU subframe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layouts
+     - Setup check
+     - Delimiter
+   * - 2
+     - the base, the 850 MHz and 1 GHz revisions and D1, release 3.2
+     - no
+     - as in section A-MPDU subframe
+   * - 3
+     - revision 3 of the 850 MHz revision and of D1, release 3.2
+     - yes
+     - as in section A-MPDU subframe
+   * - 0
+     - the same layouts in releases 1.0 to 3.1
+     - no
+     - CRC compared with c7 in bit 23, length read as bits 15:2
+   * - 1
+     - revision 1 of the 850 MHz revision and of D1, releases 3.0 and 3.1
+     - yes
+     - as revision 0
+
+Revisions 0 and 1 refuse nearly every standard delimiter, and read an
+MPDU's length as about four times its value, so they acknowledge no MPDU of
+a standard A-MPDU.
 
 Commands
 ~~~~~~~~
@@ -515,7 +583,9 @@ commands: they change what a frame holds, so they run only between PPDUs.
 While a command is pending, a PPDU of which no lane has accepted a beat is held
 off (its lanes keep ``lane_tready`` low at their first beat), unless the PPDU
 after it has already started, and the command runs once every PPDU that had
-started has sent its frame. The exception is needed because frames leave in
+started has sent its frame. For this rule a command is pending from at most
+three ``reg_clk`` cycles plus 16 ``core_clk`` cycles after ``reg_req`` rises.
+The exception is needed because frames leave in
 PPDU order: when lane 0 alone is listed in PPDU N+1 and has finished it while
 lane 1, alone in PPDU N, has not begun, holding N off would leave the command
 waiting for frame N+1 and frame N+1 waiting for N. ``reg_ack``
@@ -537,16 +607,15 @@ finds 0xFF reaches session 255. A byte of another session on the owner's
 pair wins the lookup. Any teardown that names the owner's pair clears the
 owner register.
 
-Release 3.0 adds revision 1 of the 850 MHz revision, which reads 1 in
-``ID`` bits 15:8. The 1.x revisions and D1 read 0 there, and do not check a
-setup or a teardown. In revision 1:
+Revisions 1 and 3 check a setup and guard a teardown, and revisions 0 and 2
+do not:
 
 .. list-table::
    :header-rows: 1
 
    * - Request
-     - 1.x and D1
-     - Revision 1
+     - Revisions 0 and 2
+     - Revisions 1 and 3
    * - Setup of a session whose valid bit is set
      - runs: map byte, window row and bitmap row written
      - refused: nothing is written, ``reg_ack`` rises as for a command
@@ -571,18 +640,19 @@ Station 40's MPDUs are still acknowledged in session 12, and station 210's
 count in ``NO_SESSION_UPDATES``. After a teardown of session 12 naming
 station 40 TID 0, ``SESSION_CMD`` reads 0 and the setup for station 210 is
 accepted. A driver should read ``ID``, tear a session down before reusing
-it on either revision, and on revision 1 read ``SESSION_CMD`` after each
-setup.
+it on every revision, and on revisions 1 and 3 read ``SESSION_CMD`` after
+each setup.
 
-Revision 1 still relies on the teardown naming the session's own pair. A
-teardown that names another pair clears the session's valid state but
-leaves its own pair's byte pointing at it. That pair's MPDUs then reach an
-invalid session, and their frames carry an entry built from the cleared
-window row. A later setup of the same session number on another pair is
-accepted, since the session is no longer valid, and the old pair's MPDUs
-then set bits in the new pair's bitmap as in 1.x. A teardown of session
-255 naming the owner's pair clears that pair's byte even when it holds
-another session.
+Revisions 1 and 3 still rely on the teardown naming the session's own pair. A
+teardown that names another pair clears the session's valid state but leaves
+its own pair's byte pointing at it. That pair's MPDUs then reach an invalid
+session. Each counts in ``NO_SESSION_UPDATES``, and the frame carries an entry
+built from the cleared window row (WinStart 0, Fragment Number code 0) with
+the first 8 bytes of the session's last bitmap. A later setup of the same
+session number on another pair is accepted, since the session is no longer
+valid, and the old pair's MPDUs then set bits in the new pair's bitmap as in
+revisions 0 and 2. A teardown of session 255 naming the owner's pair clears
+that pair's byte even when it holds another session.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -611,32 +681,32 @@ Where requests meet
        lost and the host, reset too, starts afresh.
    * - A user-list beat and a lane's first beat of the same PPDU in one cycle
      - The lane accepts its first beat in a later cycle, once its entry is held.
-   * - A checked setup (revision 1) and a PPDU start
+   * - A checked setup (revisions 1 and 3) and a PPDU start
      - Cannot meet: the check runs while the setup is still pending, and a
        pending command holds off every PPDU that has not started. The check
        reads the window row on the bank's frame read port, which is idle
        then, and the frame never takes that read.
-   * - A checked setup or a guarded teardown (revision 1) and
+   * - A checked setup or a guarded teardown (revisions 1 and 3) and
        ``core_rst_n``
      - As for any command: it is lost with the core state, and a request
        still held runs once on the cleared state, where no session is
        valid, so a setup is accepted. ``SESSION_CMD`` reads 0 after the
        reset.
-   * - A checked setup or a guarded teardown (revision 1) and
+   * - A checked setup or a guarded teardown (revisions 1 and 3) and
        ``reg_rst_n``
      - As for any command: the core finishes it, refused or run, and the
        acknowledge is lost. The first access after the reset can read its
        outcome in ``SESSION_CMD``.
    * - A teardown naming a pair whose byte holds another session
-       (revision 1)
+       (revisions 1 and 3)
      - The byte and the other session are left alone. The valid state of
        the session named is cleared, and ``SESSION_CMD`` reads 0.
-   * - A teardown of session 255 and the owner register (revision 1)
+   * - A teardown of session 255 and the owner register (revisions 1 and 3)
      - The named pair's byte is cleared only when the owner register names
        that pair, whatever the byte holds. A teardown of any session that
-       names the owner's pair clears the owner register, as in 1.x, so a
-       valid session 255 whose owner is cleared this way becomes
-       unreachable.
+       names the owner's pair clears the owner register, as in revisions 0
+       and 2, so a valid session 255 whose owner is cleared this way
+       becomes unreachable.
 
 Test pins
 ---------

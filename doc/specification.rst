@@ -47,7 +47,7 @@ Targets
      - at most 2.5% per rail, block and chip grid together
    * - Timing ECO
      - at most 3% of standard cells touched, no macro or clock-tree cell moved
-   * - Functional ECO (release 3.0)
+   * - Functional ECO (releases 3.0 to 3.2)
      - at most 1% of standard cells changed, no macro or clock-tree cell
        moved, supply wiring unchanged
    * - Throughput
@@ -250,8 +250,8 @@ with every lane ending together. The last records reach the crossbar about 4
 cycles after the end, and the bank retires station k at about 8 + 3k. An entry
 can be sent about 4 cycles after it retires, so the first entry is ready at
 about cycle 12, after a short stall behind the header, and later ones are
-ready before the packer needs them. The last beat leaves near cycle 50, with
-about 14 cycles of margin. With two sessions per bank the frame ends near
+ready before the packer needs them. The last beat leaves at cycle 53, with
+11 cycles of margin. With two sessions per bank the frame ends near
 cycle 47. With ten lanes the frame is 378 bytes in 48 beats and ends near
 cycle 61.
 
@@ -295,8 +295,10 @@ Memories
      - 33.25 x 46.8
      - 4
 
-The macros have typical timing views only, so sign-off derates them by 10%.
-Their read takes 218 ps and their setup and hold are 50 ps. Every pin is on M4
+The macros have typical timing views only, so the constraints derate their
+delays and their setup and hold checks by 10% in place of the cells' 5%.
+Their read takes 218 ps and their setup and hold are 50 ps, so 239.8 ps and
+55 ps after derating. Every pin is on M4
 on the west edge of the macro, and each macro is turned so that this edge
 faces the logic that uses it. The SRAM hold of 55 ps after derating is more
 than one gate after a flop gives at the fast corner, so the address, enable
@@ -1074,3 +1076,156 @@ The supply wiring on M1 to M7 (104,193 shapes on 13 layers, D1's fixed
 vias in the SRAM straps included) equals the start's, and M8 and M9, the
 ports, the outline and the clock tree are unchanged against D1's routed
 DEF. The 10 macros and the 786 clock-tree cells are unchanged.
+
+Release 3.2
+-----------
+
+Release 3.2 mends two faults in every layout that the project releases: the
+base, the 850 MHz revision and its revision 1, the 1 GHz revision, D1 and
+its revision 1. Each is mended by a functional ECO on its signed-off routed
+layout, so the frozen RTL, floorplan, pins, grid and clock tree stay as they
+are. The base, the 850 MHz and 1 GHz revisions and D1 become revision 2, and
+the two revisions 1 become revision 3. ``ID`` bits 15:8 read the revision
+(*Bosham-BAS interface*, section Registers).
+
+Standard delimiters
+~~~~~~~~~~~~~~~~~~~
+
+The lanes of releases 1.0 to 3.1 compared the delimiter's CRC byte with c7
+in bit 7, where IEEE Std 802.11-2020 (section 19.3.9.4.4, CRC calculation
+for HT-SIG) sends c7 first, in B16. They also read the MPDU Length as bits
+15:2 in one field, where the standard's A-MPDU format (section 9.7.1) puts
+its two high-order bits in B2-B3 and its low twelve bits in B4-B15. Nearly
+every standard delimiter was refused, and every MPDU was cut at about four
+times its length, so no MPDU of a standard A-MPDU was acknowledged. The
+reference model, the unit benches and the bench built delimiters the same
+way, so every test agreed with the lane.
+
+Revisions 2 and 3 compare the CRC byte bit-reversed and take the length as
+``{b[3:2], b[15:4]}``. The zero-length test covers the same bits in either
+layout and is unchanged. The model, the unit benches of the lane and the
+user list, and the model's self-test follow the standard, and the bench's
+delimiter cases send the standard's words as typed-in constants (null
+delimiter 0x4E140000, EOF padding 0x4E790001, 48 bytes 0x4E660300 and
+4,100 bytes 0x4E350044). On the released RTL those cases fail on the CRC
+and on the length, 16 failures on each of revisions 0 and 1, and both
+mended revisions pass them (``tests/mend/run_failing_case.sh``).
+
+SRAM setup and hold
+~~~~~~~~~~~~~~~~~~~
+
+The SRAMs have typical views only, so their timing is derated by 10% in
+place of the cells' 5% (section Floorplan). The mode files of releases 1.0
+to 3.1 derated the macros' delays (``-cell_delay``) but not their setup and
+hold checks, so every path into the ten SRAMs was timed against a 50 ps
+check where 55 ps was meant. Both mode files now derate the checks too
+(``-cell_check``, early and late 1.10). The layouts of releases 1.0 to 3.1
+are built from a copy of the constraints as at netlist freeze
+(``constraints/freeze``), which the ECO's starts and the reference
+syntheses read. Every mended layout is repaired and signed off under the
+derated checks.
+
+Making the change
+~~~~~~~~~~~~~~~~~
+
+``make mend`` runs release 3.0's functional ECO (section Release 3.0) once
+for each start, with ``MEND`` naming it. Revision 2 is the frozen RTL with
+the patches of ``eco/mend`` that are not marked ``_rev3``, and revision 3
+the frozen RTL with the patches of ``eco/feco`` and then those of
+``eco/mend`` not marked ``_rev2``. Each revision's reference netlist is
+synthesized with the frozen settings. Both change the same 369 points: the
+delimiter check, the MPDU words left, the last-word and short-MPDU flags,
+the pad count and the FCS start of each lane, and bit 9 of the register
+port's read data.
+
+Copying the reference's logic for those points would change 1,976 cells,
+3.5% of the start, over the 1% budget. The change is a reordering of
+register bits, so the comparison is told which bits the new logic reads in
+place of the old ones (``eco/mend/permute.txt``). Where a changed point
+equals the start's own logic with the CRC bits reversed, that logic takes
+the reversed bits where it stands. For the other points it takes the
+permuted length bits at those pins whose net reads the data register's
+length bits alone, where that brings the point to the reference on the
+comparison's words. A pin's new net is an existing one of the same
+function and sources, or a copy of its driver with permuted inputs. Any
+pin of such logic that reaches changed points alone takes the permuted bits
+even where the words cannot show its effect, as long as the point stays
+equal to the reference. The delimiter check is met too
+seldom on random words, so its points are taken by their structure, and
+the formal equivalence check stands behind them. In a quarter of the words
+each register bus holds a number below 1,024, so that the length compares
+meet their edges. The edit is 217 cells added, 234 removed and 569 pins
+moved on the 1.x layouts, and 217 added, 217 removed and 569 moved on the
+revisions 1.
+
+Targets
+~~~~~~~
+
+Each revision keeps its start's targets: its period, setup at SS with 5%
+OCV and 35 ps uncertainty, hold at FF, the 350 ps insertion delay, the
+port skew, the 32% SLVT share, the port budgets, the drop limit of its
+sign-off (2.5% per rail over the M9 pins for the 1.x layouts, 1.25% at the
+landing for D1's), scan shift on every chain, and for D1's the mean clock
+arrival within 5 ps of 1.x. At most 1% of each start's standard cells may
+change. Ports, pins, outline, clock tree and the M8 and M9 supply layers
+are held against the start, and the project's own check holds the supply
+wiring on M1 to M7.
+
+Figures
+~~~~~~~
+
+From runs 20 and 21. Setup is at SS and hold at FF, each at the layout's
+own period, under the derated SRAM checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Changed instances
+     - Setup / hold, flow (ps)
+     - Setup / hold, sign-off (ps)
+     - Drop, VDD / VSS
+   * - base, revision 2
+     - 451 of 56,482 (0.80%)
+     - +132.5 / +11.9
+     - +139.7 / +11.4
+     - 1.95% / 1.87% over the M9 pins
+   * - 850 MHz, revision 2
+     - 451 of 56,482 (0.80%)
+     - +89.5 / +11.9
+     - +96.7 / +11.4
+     - 2.00% / 1.92% over the M9 pins
+   * - 850 MHz, revision 3
+     - 434 of 56,632 (0.77%)
+     - +87.5 / +11.9
+     - +94.9 / +11.5
+     - 2.00% / 1.92% over the M9 pins
+   * - 1 GHz, revision 2
+     - 507 of 56,484 (0.90%)
+     - +10.0 / +9.4
+     - +13.6 / +9.7
+     - 2.26% / 2.17% over the M9 pins
+   * - D1, revision 2
+     - 451 of 56,523 (0.80%)
+     - +88.7 / +12.1
+     - +96.8 / +10.9
+     - 1.11% / 1.09% at the landing
+   * - D1, revision 3
+     - 434 of 56,667 (0.77%)
+     - +88.7 / +12.1
+     - +95.6 / +11.3
+     - 1.11% / 1.09% at the landing
+
+All six gave SIGNOFF PASS (29 checks each). Sign-off's setup figures equal
+release 3.1's, whose worst paths the change does not touch, and hold moved
+by -0.1 to +1.0 ps. Coverage is 99.80% of lines and 99.75%
+of branches (99.76% on revision 3), 29 of 30 mutants and 20 of 20 control
+mutants are caught, and the bench's worst latency is 51 cycles.
+
+.. figure:: images/mend_base_changes.png
+   :alt: Cells changed by the ECO on the base
+
+   Revision 2 of the base: the 217 cells added in the eight lanes and the
+   register port, over the routed block (run 20, ``make image-feco
+   MEND=base``). ``images/mend_1ghz_changes.png`` shows the 1 GHz
+   revision's, with its 56 resized cells.

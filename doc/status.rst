@@ -9,6 +9,12 @@ The run records in ``runs/`` hold the figures behind every sentence here.
 The three revisions
 -------------------
 
+Release 3.2 carries standard delimiters and the SRAM check derate into
+every layout of this section by a functional ECO, and the sign-off
+configurations named here now sign off those mended layouts, revisions 2
+and 3 (section Release 3.2). The layouts below are their starts, built from
+the constraints as at netlist freeze.
+
 .. list-table::
    :header-rows: 1
 
@@ -137,6 +143,76 @@ both ECO configurations is the base's routed database before fill: the
 ECO fills the rows again, and sign-off refuses a start that equals the
 final layout.
 
+Release 3.2
+-----------
+
+Release 3.2 carries standard delimiters and the SRAM check derate into every
+released layout by a functional ECO of its routed layout (*Bosham-BAS
+specification*, section Release 3.2). The mended base, 850 MHz and 1 GHz
+revisions and D1 are revision 2 (``ID`` bits 15:8 read 2), and the mended
+revisions 1 are revision 3 (``ID`` reads 3). Each keeps its start's outline,
+pins, period, grid, landing and clock tree, and its configuration keeps its
+name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Core period
+     - Start
+     - Changed instances
+     - Netlist SHA-256
+     - Sign-off configuration
+   * - Base, revision 2
+     - 1219.5 ps
+     - the base
+     - 451 of 56,482
+     - ``2783ff82404327e87afbe7c400b01af611d026104dee664632506026228fb630``
+     - ``signoff/bosham_bas.toml``
+   * - ECO, 850 MHz, revision 2
+     - 1176.5 ps
+     - the 850 MHz revision
+     - 451 of 56,482
+     - the base's revision 2, byte for byte
+     - ``signoff/bosham_bas_eco.toml``
+   * - ECO, 1 GHz, revision 2
+     - 1000 ps
+     - the 1 GHz revision
+     - 507 of 56,484
+     - ``7f7541d4f7d6cf8aeea81d9562e9d3ff85cc0f1ffea9ba89287ca4410896813c``
+     - ``signoff/bosham_bas_1ghz.toml``
+   * - ECO, 850 MHz, revision 3
+     - 1176.5 ps
+     - revision 1 of the 850 MHz revision
+     - 434 of 56,632
+     - ``f38f6b49e9e69b509b9e521c3f1c90472cf48a837b7638aa34bba9aeef8094b2``
+     - ``signoff/bosham_bas_feco.toml``
+   * - D1, revision 2
+     - 1176.5 ps
+     - D1
+     - 451 of 56,523
+     - ``d19013798fedd9ecf6b16ecbe27e41ca9a554abece5a561059ed04bdb753db69``
+     - ``signoff/bosham_bas_d1.toml``
+   * - D1, revision 3
+     - 1176.5 ps
+     - revision 1 of D1
+     - 434 of 56,667
+     - ``bfce909a943b0a98fd4c29abe668b3874c62e316caf3d000400d6418d7565e2a``
+     - ``signoff/bosham_bas_d1_feco.toml``
+
+``make mend`` builds all six from their starts with the stages of
+``f4384ae`` (run 20). The reference netlists are ``d5548a6c...``
+(revision 2) and ``1cd39157...`` (revision 3). The edit adds 217 cells and
+moves 569 pins on every layout, and removes 234 cells on the 1.x layouts
+and D1 and 217 on the revisions 1. Only the 1 GHz revision needed a repair
+round, which resized 56 cells to meet setup under the derated SRAM checks.
+Each final netlist is equivalent to its reference netlist and differs from
+its start at exactly the 369 points of ``eco/mend/points.txt``, the supply
+wiring, macros and clock-tree cells are the start's, and the mean clock
+arrival is within 0.1 ps of the start's at every corner. Nothing of the earlier ECOs became
+unused: each start is still built by its own rules, now from
+``constraints/freeze``.
+
 The timing ECOs
 ---------------
 
@@ -163,109 +239,112 @@ round tables, with the flow's own figures, are in the run records.
 Open items
 ----------
 
-- **Revision 1's changed points come from random words.** The comparison
-  of the 850 MHz layout with the reference netlist simulates both on
-  random words, with each register bus at 0 to 15 in half of them. The
-  first build, on uniform words, missed nine registers (the setup check's
-  six and two state bits, and ``reg_rdata[8]`` of ``ID``), which sign-off's
-  equivalence check then found (run 16). The edit rests on the formal
-  points check (start and final differ at exactly the 657 listed points)
-  and on the equivalence of the final netlist with the reference, not on
-  the words. The idle values assume that the assembler's ``wait_valid``
-  follows the banks' ``rd_valid``, which holds in the released block, and
-  only help pair the nets.
-- **Revision 1 relies on the teardown naming the right pair.** A teardown
-  that names another pair clears the session's valid state but leaves its
-  own pair's byte pointing at it. That pair's frames then carry an entry
-  built from the cleared window row, and a later setup of the same number
-  on another pair is accepted, so stale acknowledgements can return. A
-  teardown of session 255 naming the owner's pair clears that pair's byte
-  even when it holds another session, as specified. Both were found while
-  the tests were written, and both are left to software (*Bosham-BAS
-  interface*, section Commands).
-- **Revision 1 of D1's start check.** The functional ECO's rules tell
-  the two starts apart by the stage stamp beside them (the derivative's
-  name and the stage script), not by their content, and they would take
-  the 1 GHz revision's ECO folder as an 850 MHz start, since both come from
-  one script. The global-route trial of the touched nets reports overflow
-  and their length by layer, not the capacity left in each channel
-  (run 18).
-- **Bench patches of release 3.0.** The unit-bench patches go beyond the
-  ``ID`` and ``SESSION_CMD`` values: the command engine's bench answers
-  the new check ports with a responder and gains monitors, and the map's
-  bench follows the teardown rule. Each patch gives its reasons at its
+- **Revision 1's changed points come from random words.** The comparison of
+  the 850 MHz layout with the reference netlist simulates both on random
+  words, with each register bus at 0 to 15 in half of them. The first build,
+  on uniform words, missed nine registers (the setup check's six and two state
+  bits, and ``reg_rdata[8]`` of ``ID``), which sign-off's equivalence check
+  then found (run 16). The edit rests on the formal points check (start and
+  final differ at exactly the 657 listed points) and on the equivalence of the
+  final netlist with the reference, not on the words. The idle values assume
+  that the assembler's ``wait_valid`` follows the banks' ``rd_valid``, which
+  holds in the released block, and only help pair the nets. - **Release 3.2's
+  edit rests on the permuted bits.** The comparison finds the edit as the
+  start's own logic reading the delimiter's register bits in another order
+  (``eco/mend/permute.txt``). The delimiter check is met too seldom on random
+  words to show its change, so its eight points are named and rewired by their
+  structure. The edit rests on the formal points check (369 points on every
+  layout) and on the equivalence of each final netlist with its reference
+  netlist, not on the words (run 20). - **Not repeated on release 3.2's
+  layouts.** The drop at the chip's landing every 43.2 um on the 1.x layouts
+  (run 10), the drops of D1 and its revision 1 at twice the pitch and at the 1
+  GHz workload (runs 14 and 18), the 1 GHz census and the drop estimate were
+  not run again on the mended layouts. Sign-off's own drop analysis ran on
+  each (run 21). - **Revisions 1 and 3 rely on the teardown naming the right
+  pair.** A teardown that names another pair clears the session's valid state
+  but leaves its own pair's byte pointing at it. That pair's frames then carry
+  an entry built from the cleared window row, and a later setup of the same
+  number on another pair is accepted, so stale acknowledgements can return. A
+  teardown of session 255 naming the owner's pair clears that pair's byte even
+  when it holds another session, as specified. Both were found while the tests
+  were written, and both are left to software (*Bosham-BAS interface*, section
+  Commands). - **The functional ECO's start check.** The functional ECO's
+  rules tell the starts apart by the stage stamp beside them (the derivative's
+  name, the stage script and, for release 3.2's starts, the stage's settings
+  file), not by their content. Revision 1's rules name no settings file, so
+  they would take the 1 GHz revision's ECO folder as an 850 MHz start, since
+  both come from one script. The global-route trial of the touched nets
+  reports overflow and their length by layer, not the capacity left in each
+  channel (run 18). - **Bench patches of release 3.0.** The unit-bench patches
+  go beyond the ``ID`` and ``SESSION_CMD`` values: the command engine's bench
+  answers the new check ports with a responder and gains monitors, and the
+  map's bench follows the teardown rule. Each patch gives its reasons at its
   head. The released race cases of the ``commands`` run now tear session 5
-  down first, so that the racing setup is accepted and stays a command
-  that changes the frame (*Bosham-BAS design review*, row F2).
-- **D1 at the 1 GHz workload.** D1 has no 1 GHz revision, but its grid
-  drops 1.2557% on VDD and 1.2317% on VSS at the landing at that
-  workload's power, just over the 1.25% on VDD (run 14). Revision 1 of D1
-  drops 1.2556% / 1.2316% there (run 18). Two grids that cut M8 back from the
-  clock trunk (to bring D1's arrival back at its cause) raised that figure
-  and were not taken.
-- **D1's drop estimate.** ``make ir-estimate`` reads well under sign-off on
-  D1's grid. Most of the gap is where the SRAM current enters the grid and
-  the resistance of M8 and M9, but about 1.2 mV on VDD is untraced, and the
-  error varies from grid to grid, so two choices of run 12 could have been
-  ranked the other way (run 14).
+  down first, so that the racing setup is accepted and stays a command that
+  changes the frame (*Bosham-BAS design review*, row F2). - **D1 at the 1 GHz
+  workload.** D1 has no 1 GHz revision, but its grid drops 1.2557% on VDD and
+  1.2317% on VSS at the landing at that workload's power, just over the 1.25%
+  on VDD (run 14). Revision 1 of D1 drops 1.2556% / 1.2316% there (run 18).
+  Revisions 2 and 3 of D1 were not analysed at that workload. Two grids that
+  cut M8 back from the clock trunk (to bring D1's arrival back at its cause)
+  raised that figure and were not taken. - **D1's drop estimate.** ``make
+  ir-estimate`` reads well under sign-off on D1's grid. Most of the gap is
+  where the SRAM current enters the grid and the resistance of M8 and M9, but
+  about 1.2 mV on VDD is untraced, and the error varies from grid to grid, so
+  two choices of run 12 could have been ranked the other way (run 14).
 
 - **SRAM views are estimates.** Timing through the SRAMs rests on their
-  typical-only views derated by 10%. At 1 GHz the worst setup path is the
-  SRAM read of bank 1, with 13.6 ps to spare. For power, sign-off adds the
+  typical-only views derated by 10%. At 1 GHz the worst setup path is the SRAM
+  read of bank 1, with 13.6 ps to spare. For power, sign-off adds the
   specified figures (17.4 mW for the ten) to what the placeholder views
-  charge, 2.34 mW a macro at 820 MHz and 2.83 mW at 1 GHz whatever its
-  size, so the SRAMs count 40.9, 41.7 and 45.7 mW in the three revisions
-  and every IR figure is an upper bound on the SRAM side (run 10).
-- **IR drop at the chip's landing.** Sign-off feeds the supply over the
-  whole length of the M9 pins. The chip must land on them every 43.2 um
-  (*Bosham-BAS integration notes*, section Power), and there the drop is
-  2.20% / 2.10% in the base, 2.26% / 2.16% at 850 MHz and 2.54% / 2.43% at
-  1 GHz (VDD / VSS, run 10). The 1 GHz revision is 0.04% over the 2.5% on
-  VDD before the chip's own grid, and leaves the chip 0.07% on VSS. The
-  base leaves the chip 0.30% / 0.40% and the 850 MHz revision 0.24% /
-  0.34%. The worst point is on the M4 supply pins of bank 1's 64x28 window SRAM:
-  about a third of the drop lies along those pins, and the rest in the M5
-  to M8 straps from the landings. The grid is frozen, so no layout changes
-  for it. At twice the landing pitch every revision is over (2.94% to
-  3.76%). Derivative D1 picks the SRAM pins up at more points and adds M5
-  to M8 over and beside the SRAMs, and drops 1.11% / 1.09%
-  at the landing at 850 MHz (run 14).
-- **Release 1.0's run record.** The run-time list below gives release
-  1.0's release run as 35 min 46 s from a clean checkout of ``d874041``,
-  while the releases table names ``c3d5cf3`` as release 1.0 and the
-  message of commit ``d874041``, which records that release, gives 1 h
-  12 min. The run's own log is not in the repository, so the two are not
-  reconciled here (``d874041`` changes only the README after
-  ``c3d5cf3``).
-- **One mutant survives**: a part-select bounds compare in a lane's TID
-  compare that is true for every input. The tool's proof timed out on it,
-  so it counts as a survivor; the bars pass in all three configurations
-  (run 09).
-- **Hold buffers.** Hold repair still adds 2,440 buffers (2,480 in D1,
-  the extra 40 from its repair at 850 MHz on the routed wires, run 14). Shift hops take
-  422 of them since the chains follow the clock tree (run 06). Most of the
-  rest serve the lane and user-list inputs, whose capture registers sit
-  behind their unit's clock gate, about 24 ps after the mean arrival that
-  the port budgets count from, and the SRAM inputs, whose views ask 50 ps
-  of hold.
-- **Margins at the limit.** The ten-lane latency run reaches exactly 64
-  cycles (``tests/run_lanes10.sh``), and the assembler sustains exactly the
-  read rate that 12-byte entries need.
-- **Scan enable.** ``scan_en`` has no arc in the Liberty views, because
-  both mode constraints hold it constant; *Bosham-BAS integration notes*
-  says what the chip must hold it to.
-- **DRC and LVS coverage.** DRC ran on the windows that the tool chooses
-  for a die of this size, and the SRAMs are black boxes in DRC and LVS.
-- **Uncovered lines.** ``rtl/bas_lane_rx.sv`` marks an MPDU as cut when a
-  beat inside it has bytes missing; the bench never sends such a beat,
-  since the interface allows a short beat only with ``tlast`` (run 05).
+  charge, 2.34 mW a macro at 820 MHz and 2.83 mW at 1 GHz whatever its size,
+  so the SRAMs count 40.9, 41.7 and 45.7 mW in the three revisions and every
+  IR figure is an upper bound on the SRAM side (run 10). - **IR drop at the
+  chip's landing.** Sign-off feeds the supply over the whole length of the M9
+  pins. The chip must land on them every 43.2 um (*Bosham-BAS integration
+  notes*, section Power), and there the drop is 2.20% / 2.10% in the base,
+  2.26% / 2.16% at 850 MHz and 2.54% / 2.43% at 1 GHz (VDD / VSS, run 10, on
+  the layouts of release 1.1, which release 3.2's change in 451 to 507 cells).
+  The 1 GHz revision is 0.04% over the 2.5% on VDD before the chip's own grid,
+  and leaves the chip 0.07% on VSS. The base leaves the chip 0.30% / 0.40% and
+  the 850 MHz revision 0.24% / 0.34%. The worst point is on the M4 supply pins
+  of bank 1's 64x28 window SRAM: about a third of the drop lies along those
+  pins, and the rest in the M5 to M8 straps from the landings. The grid is
+  frozen, so no layout changes for it. At twice the landing pitch every
+  revision is over (2.94% to 3.76%). Derivative D1 picks the SRAM pins up at
+  more points and adds M5 to M8 over and beside the SRAMs, and drops 1.11% /
+  1.09% at the landing at 850 MHz (run 14). - **Release 1.0's run record.**
+  The run-time list below gives release 1.0's release run as 35 min 46 s from
+  a clean checkout of ``d874041``, while the releases table names ``c3d5cf3``
+  as release 1.0 and the message of commit ``d874041``, which records that
+  release, gives 1 h 12 min. The run's own log is not in the repository, so
+  the two are not reconciled here (``d874041`` changes only the README after
+  ``c3d5cf3``). - **One mutant survives**: a part-select bounds compare in a
+  lane's TID compare that is true for every input. The tool's proof timed out
+  on it, so it counts as a survivor; the bars pass in all three configurations
+  (run 09). - **Hold buffers.** Hold repair still adds 2,440 buffers (2,480 in
+  D1, the extra 40 from its repair at 850 MHz on the routed wires, run 14).
+  Shift hops take 422 of them since the chains follow the clock tree (run 06).
+  Most of the rest serve the lane and user-list inputs, whose capture
+  registers sit behind their unit's clock gate, about 24 ps after the mean
+  arrival that the port budgets count from, and the SRAM inputs, whose hold
+  check is 55 ps after the 10% derate. - **Margins at the limit.** The
+  ten-lane latency run reaches exactly 64 cycles (``tests/run_lanes10.sh``),
+  and the assembler sustains exactly the read rate that 12-byte entries need.
+  - **Scan enable.** ``scan_en`` has no arc in the Liberty views, because both
+  mode constraints hold it constant; *Bosham-BAS integration notes* says what
+  the chip must hold it to. - **DRC and LVS coverage.** DRC ran on the windows
+  that the tool chooses for a die of this size, and the SRAMs are black boxes
+  in DRC and LVS. - **Uncovered lines.** ``rtl/bas_lane_rx.sv`` marks an MPDU
+  as cut when a beat inside it has bytes missing; the bench never sends such a
+  beat, since the interface allows a short beat only with ``tlast`` (run 05).
 
 Releases
 --------
 
 Releases are marked by commit, and the repository carries no tags. Every
-release run was ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of the release commit.
+release run up to 3.1 was ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +432,17 @@ checkout of the release commit.
        layouts and their hand-off files equal a rebuild of release 3.0
        (83 of 83 files), revision 1 of D1's layout is run 18's, and both
        revisions 1 keep their files when built in either order (run 19).
+   * - 3.2
+     - ``f4384ae``
+     - Mends all six layouts by functional ECOs (run 20): the lanes read the
+       standard A-MPDU delimiter, ``ID`` reads revision 2 or 3, and the
+       SRAMs' setup and hold checks are derated by 10%. Adds the mended
+       layouts' hand-off views. Later commits change documents, run records,
+       the sign-off record, a comment of the comparison, the picture rule's
+       file name and ``feco-bench``'s message without ``MEND``.
+     - The six configurations SIGNOFF PASS with ``--record`` on a build from
+       a clean checkout, every project check passing (run 21). No run with
+       ``--release``: sign-off refuses it with ``--record``.
 
 Release 2.1 matches D1's clock arrival to 1.x's. D1's grid adds
 capacitance to the clock trunk, which left its mean ``core_clk`` arrival
@@ -373,6 +463,12 @@ project's 15-core, 47 GB machine; they vary from machine to machine and
 with the other load on it. The maximum resident set is that of the largest
 single process. Figures:
 
+- The six configurations' sign-off with ``--record`` on the build of a
+  clean checkout of ``f4384ae`` (run 21): 2 h 09 min 22 s, two side by side
+  with four jobs each, largest process 11,373,292 KiB, used memory at most
+  33,704 MiB. The build and project checks before it (``make signoff``)
+  took an hour beside CI and other work, and six runs with five jobs each
+  beside those checks ran the machine out of memory (48,063 MiB).
 - ``make signoff SIGNOFF_FLAGS=--release`` of the six configurations from
   a clean checkout of ``4dbbf78`` (run 19): 1 h 20 min 54 s, largest
   process 11,575,308 KiB (11.0 GiB), used memory at most 35,226 MiB in
@@ -444,13 +540,21 @@ ECO's checks (``feco-checks-bad``), so CI ran 22 steps. Release 3.1 adds
 the start check's bad case (``feco-start-check-bad``), the bad cases of
 revision 1 of D1's checks on D1's own cases (``feco-checks-bad-d1``) and its
 bench run (``feco-bench-d1``): 25 of 25 steps passed on a clean clone of
-``b2f9f46`` in 6 min 57 s (run 18).
+``b2f9f46`` in 6 min 57 s (run 18). Release 3.2 runs ``bench-check`` and
+the early sign-off on revision 2's design, replaces the two sign-off bench
+steps of revision 1 with those of revision 3 and of revision 3 of D1
+(``mend-bench-feco``, ``mend-bench-d1``), and adds the delimiter cases on
+the released and mended RTL (``mend-failing-case``) and every unit bench,
+the model test, the reset bench and all bench runs of revisions 2 and 3
+(``mend-checks-2``, ``mend-checks-3``): 28 of 28 steps passed on a clean
+clone of ``f4384ae`` in 18 min 33 s, beside the release run (run 21).
 
 ``make signoff`` rebuilds the three revisions, D1 and revision 1 of the
 850 MHz revision and of D1 from a clean checkout (the base to GDS, then
 both timing ECOs, then D1, then the functional ECO on the 850 MHz layout
-and on D1's), runs the six configurations' whole sign-off, two side by side, and then the project's own checks of each
-layout. ``make signoff SIGNOFF_FLAGS=--release`` is the release run. Any
+and on D1's), carries release 3.2's change into all six (``make mend``),
+runs the six configurations' whole sign-off on the mended layouts, two side
+by side, and then the project's own checks of each layout. ``make signoff SIGNOFF_FLAGS=--release`` is the release run. Any
 layout target builds D1 with ``DERIVATIVE=d1``, in ``build/bosham_bas_d1``
 (``make finish DERIVATIVE=d1``, or ``make finish-d1``).
 
@@ -493,6 +597,14 @@ layout target builds D1 with ``DERIVATIVE=d1``, in ``build/bosham_bas_d1``
        ``handoff-d1-feco``, ``handoff-d1-feco-chains``,
        ``handoff-d1-feco-lef``, ``signoff-d1-feco-1ghz-ir``,
        ``landing-config-d1-feco`` and ``ir-landing-d1-feco``
+   * - Release 3.2
+     - ``mend`` (the six mended layouts), ``mend-sources``,
+       ``mend-layout-START``, each functional-ECO target with ``MEND=START``
+       (``feco``, ``feco-diff``, ``feco-checks``, ``feco-bench``,
+       ``image-feco``), ``mend-checks``, ``mend-src``,
+       ``mend-failing-case``, ``mend-checks-2`` and ``-3``,
+       ``mend-bench-feco``, ``mend-bench-d1``, ``handoff-mend`` and
+       ``handoff-lef-MBASE`` and its five siblings
    * - Hand-off and documents
      - ``handoff`` (views of every layout, revision 1's included),
        ``handoff-sdc-check``, ``integration-figures``, ``image-readme``,

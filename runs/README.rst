@@ -194,3 +194,19 @@ column. ``signoff.csv`` holds the figures of the last whole sign-off run.
      - 0
      - 0
      - unchanged
+   * - ``20_delimiter_mend.rst`` (release 3.2: standard delimiters and the SRAM check derate carried into the six released layouts by functional ECOs, 434 to 507 cells changed each)
+     - GDS, project checks, hand-off views
+     - +132.5 / +89.5 (flow, base and 850 MHz revision 2); +10.0 at 1 GHz after one round
+     - 0
+     - +9.4 to +12.1
+     - 0 at the global route of the 512 touched nets
+     - 0
+     - 8,700 to 8,721 (cells)
+   * - ``21_release_3_2.rst`` (sign-off of release 3.2 from a clean checkout of ``f4384ae``: six SIGNOFF PASS with ``--record``, 2 h 09 min 22 s; ``--release --record`` refused, and no ``--release`` run)
+     - whole sign-off of six configurations
+     - +139.7 / +96.7 (sign-off)
+     - 0
+     - +9.7 to +11.5 (sign-off)
+     - 0
+     - 0
+     - unchanged

@@ -11,9 +11,14 @@ about 51,000 standard cells. The base runs at 820 MHz, and timing ECOs of
 its layout give the 850 MHz and 1 GHz revisions. Derivative D1 is a
 separate hard macro, the same netlist and pins on a stronger grid, signed
 off at 850 MHz with half of the IR budget. Release 3.0 adds revision 1 of
-the 850 MHz revision, a functional ECO of its routed layout. Release 3.1
-adds revision 1 of D1, which carries release 3.0's functional change onto
-D1's signed-off layout.
+the 850 MHz revision, a functional ECO of its routed layout, and release
+3.1 adds revision 1 of D1. Release 3.2 mends every released layout by a
+functional ECO: the lanes read the A-MPDU delimiter as IEEE Std 802.11-2020
+defines it, and the SRAMs' setup and hold checks are derated by 10% as their
+delays are. The mended base, 850 MHz and 1 GHz revisions and D1 are
+revision 2 and read 2 in `ID` bits 15:8; the mended revisions 1 are
+revision 3 and read 3. Releases up to 3.1 (revisions 0 and 1) refuse
+standard delimiters.
 
 ![Routed block](doc/images/routed_block.png)
 
@@ -24,53 +29,61 @@ The signed-off routed base (run 06), cells coloured by unit, SRAMs outlined.
 Each figure names the run that measured it (records in `runs/`). Timing is
 at SS with 5% OCV and the 35 ps uncertainty for setup, and at FF for hold.
 Slack, skew, IR drop, power, coverage and mutants are sign-off's figures;
-insertion delay and SLVT share are the project's own checks on the same
-databases.
+insertion delay, SLVT share and clock arrival are the project's own checks
+on the same databases. Every column is release 3.2's layout, which reads 2
+(revision 2) or 3 (revision 3) in `ID` bits 15:8.
 
-| Target | Limit | Base, 820 MHz | ECO, 850 MHz | ECO, 850 MHz, revision 1 (3.0) | ECO, 1 GHz | D1, 850 MHz | D1, 850 MHz, revision 1 (3.1) |
+| Target | Limit | Base, 820 MHz, revision 2 | ECO, 850 MHz, revision 2 | ECO, 850 MHz, revision 3 | ECO, 1 GHz, revision 2 | D1, 850 MHz, revision 2 | D1, 850 MHz, revision 3 |
 |---|---|---|---|---|---|---|---|
-| Setup slack, SS | >= 0 | +139.7 ps (09) | +96.7 ps (09) | +94.9 ps (16) | +13.6 ps (09) | +96.8 ps (14) | +95.6 ps (18) |
-| Hold slack, FF | >= 0 | +11.5 ps (09) | +11.5 ps (09) | +11.5 ps (16) | +9.7 ps (09) | +10.3 ps (14) | +10.3 ps (18) |
-| Insertion delay of `core_clk`, SS | <= 350 ps | 251.1 ps latest (09), 207.6 ps mean (06) | 251.1 ps latest (09), same tree | 251.3 ps latest (16), 204.7 ps mean (16) | 250.9 ps latest (09), 207.5 ps mean (08) | 250.9 ps latest, 204.9 ps mean (14) | 251.3 ps latest (18), 205.2 ps mean (18) |
-| Mean `core_clk` arrival at the registers, SS / TT / FF | D1 and revision 1 within 5 ps of 1.x | 204.3 / 151.4 / 122.6 ps (06) | same tree | 204.7 / 151.7 / 122.8 ps (16) | 204.3 / 151.4 / 122.6 ps (08) | 204.9 / 152.6 / 124.4 ps (14) | 205.2 / 152.8 / 124.5 ps (18), +0.9 / +1.4 / +1.9 against 1.x |
-| The same over the 1,364 port registers | D1 and revision 1 within 5 ps of 1.x | 199.9 / 148.4 / 120.2 ps (14) | same tree | 200.3 / 148.6 / 120.4 ps (16) | | 200.5 / 149.7 / 122.2 ps (14) | 200.9 / 149.9 / 122.4 ps (18), +1.0 / +1.5 / +2.2 against 1.x |
-| Port-register skew | <= 30 ps | 12.9 ps (09) | 12.9 ps (09) | 12.8 ps (16) | 12.9 ps (09) | 12.5 ps (14) | 12.3 ps (18) |
-| SLVT share of standard cells | <= 32% | 0.29% (09) | 0.29% (09) | 0.29% (16) | 1.61% (09) | 0.29% (14) | 0.29% (18) |
-| Static IR drop, VDD / VSS, fed over the whole M9 pins (sign-off) | <= 2.5% per rail | 1.95% / 1.87% (09) | 2.00% / 1.92% (09) | 2.00% / 1.92% (16) | 2.26% / 2.17% (09) | not run; D1 is signed off at the landing | not run; signed off at the landing |
-| Static IR drop, VDD / VSS, landed every 43.2 um on the M9 pins | <= 2.5% per rail, block and chip together | 2.20% / 2.10% (10) | 2.26% / 2.16% (10) | 2.26% / 2.16% (16) | **2.54%** / 2.43% (10) | 1.11% / 1.09% (14), limit 1.25% for the block alone | 1.11% / 1.09% (18), limit 1.25% for the block alone |
-| Outline | 1.25 tall to wide, 52% | 1.249, core 157.356 x 196.56 um, 52.4% at the floorplan (06) | same layout | same outline | same outline | same outline | same outline |
-| Die area | <= 32,500 um2 | 32,477 um2 (06) | same | same | same | same | same |
-| Synthesized cells | about 51,000, at most 102,000 | 50,779 at `LANES` = 8 (06) | same netlist | 50,850 in the reference netlist, by sign-off's count (16) | same synthesis | same netlist | the reference netlist (18) |
-| Layers | M1 to M7 signals, M8 and M9 power | as planned (06) | same | same; supply wiring unchanged (16) | same | same (14) | same; D1's supply wiring unchanged (18) |
-| Bank update rate | <= 3 cycles | 3.0 (09) | 3.0 (09) | 3.0 (16) | 3.0 (09) | 3.0 (14) | 3.0 (18) |
-| Block-ack stream | <= 1 cycle a beat | 1.0 (09) | 1.0 (09) | 1.0 (16) | 1.0 (09) | 1.0 (14) | 1.0 (18) |
-| Block-ack latency, no contention | <= 64 cycles | 51 at most at 8 lanes (09); 64 at 10 lanes (`tests/run_lanes10.sh`) | 51 (09) | 51 (16) | 51 (09) | 51 (14) | 51 (18) |
-| Lines / branches covered | >= 90% | 99.80% / 99.75% (09) | same (09) | 99.80% / 99.76% on the patched RTL (16) | same at 1.0 ns (09) | 99.80% / 99.75% (14) | 99.80% / 99.76% on the patched RTL (18) |
-| Mutants caught, all / control | >= 85% / 70% | 29 of 30 / 20 of 20 (09) | same (09) | 29 of 30 / 20 of 20 on the patched RTL (16) | same at 1.0 ns (09) | 29 of 30 / 20 of 20 (14) | 29 of 30 / 20 of 20 on the patched RTL (18) |
-| Power on the workload run | | 55.3 mW (09), 40.9 mW of it the SRAMs (10) | 56.6 mW (09), 41.7 mW SRAMs (10) | 56.6 mW (16) | 63.0 mW (09), 45.7 mW SRAMs (10) | 56.6 mW (14) | 56.6 mW (18) |
-| ECO changed instances | <= 3% of 56,482 (timing), 1% (functional) | | 0 (09) | 314, 0.56% (16) | 907, 1.61% (09) | | 313 of 56,523, 0.55% (18) |
-| Sign-off | SIGNOFF PASS | PASS (09) | PASS (09) | PASS (16) | PASS (09) | PASS (14) | PASS (18) |
+| Setup slack, SS | >= 0 | +139.7 ps (21) | +96.7 ps (21) | +94.9 ps (21) | +13.6 ps (21) | +96.8 ps (21) | +95.6 ps (21) |
+| Hold slack, FF | >= 0 | +11.4 ps (21) | +11.4 ps (21) | +11.5 ps (21) | +9.7 ps (21) | +10.9 ps (21) | +11.3 ps (21) |
+| Insertion delay of `core_clk`, SS | <= 350 ps | 251.1 ps latest (20) | 251.1 ps latest (20) | 251.3 ps latest (20) | 250.9 ps latest (20) | 250.9 ps latest (20) | 251.3 ps latest (20) |
+| Mean `core_clk` arrival at the registers, SS / TT / FF | D1 and its revisions within 5 ps of 1.x | 204.3 / 151.4 / 122.6 ps, +0.0 from the start (20) | same tree, +0.0 (20) | 204.7 / 151.7 / 122.8 ps, +0.0 (20) | 204.3 / 151.4 / 122.6 ps, +0.0 (20) | 204.9 / 152.6 / 124.4 ps, +0.0 (20) | 205.2 / 152.8 / 124.6 ps, +0.0 / +0.0 / +0.1 (20) |
+| The same over the 1,364 port registers | D1 and its revisions within 5 ps of 1.x | 199.9 / 148.4 / 120.2 ps, +0.0 (20) | same tree, +0.0 (20) | 200.3 / 148.6 / 120.4 ps, +0.0 (20) | 199.9 / 148.4 / 120.2 ps, +0.0 (20) | 200.5 / 149.7 / 122.2 ps, +0.0 (20) | 200.9 / 149.9 / 122.4 ps, +0.0 (20) |
+| Port-register skew | <= 30 ps | 12.9 ps (21) | 12.9 ps (21) | 12.8 ps (21) | 12.9 ps (21) | 12.5 ps (21) | 12.3 ps (21) |
+| SLVT share of standard cells | <= 32% | 0.29% (20) | 0.29% (20) | 0.29% (20) | 1.69% (20) | 0.29% (20) | 0.29% (20) |
+| Static IR drop, VDD / VSS, fed over the whole M9 pins (sign-off) | <= 2.5% per rail | 1.95% / 1.87% (21) | 2.00% / 1.92% (21) | 2.00% / 1.92% (21) | 2.26% / 2.17% (21) | not run; D1 is signed off at the landing | not run; signed off at the landing |
+| Static IR drop, VDD / VSS, landed every 43.2 um on the M9 pins | <= 2.5% per rail, block and chip together | not repeated; release 3.1's layout 2.20% / 2.10% (10) | not repeated; 2.26% / 2.16% (10) | not repeated; 2.26% / 2.16% (16) | not repeated; release 3.1's layout **2.54%** / 2.43% (10) | 1.11% / 1.09% (21), limit 1.25% for the block alone | 1.11% / 1.09% (21), limit 1.25% for the block alone |
+| Outline | 1.25 tall to wide, 52% | 1.249, core 157.356 x 196.56 um, 52.4% at the floorplan (06) | same outline | same outline | same outline | same outline | same outline |
+| Die area | <= 32,500 um2 | 32,477 um2 (21) | same | same | same | same | same |
+| Synthesized cells | about 51,000, at most 102,000 | 50,811 in the reference netlist of revision 2, by sign-off's count (21) | the same netlist | 50,675 in revision 3's reference netlist (21) | revision 2's | revision 2's | revision 3's |
+| Layers | M1 to M7 signals, M8 and M9 power | as planned; supply wiring unchanged (20) | as planned; supply wiring unchanged (20) | as planned; supply wiring unchanged (20) | as planned; supply wiring unchanged (20) | as planned; supply wiring unchanged (20) | as planned; supply wiring unchanged (20) |
+| Bank update rate | <= 3 cycles | 3.0 (21) | 3.0 (21) | 3.0 (21) | 3.0 (21) | 3.0 (21) | 3.0 (21) |
+| Block-ack stream | <= 1 cycle a beat | 1.0 (21) | 1.0 (21) | 1.0 (21) | 1.0 (21) | 1.0 (21) | 1.0 (21) |
+| Block-ack latency, no contention | <= 64 cycles | 53 at most at 8 lanes (*Bosham-BAS specification*, Latency of the block-ack frame), the bench's worst 51 (21); 64 at 10 lanes (`tests/run_lanes10.sh`) | 53 at most, bench 51 (21) | 53 at most, bench 51 (21) | 53 at most, bench 51 (21) | 53 at most, bench 51 (21) | 53 at most, bench 51 (21) |
+| Lines / branches covered | >= 90% | 99.80% / 99.75% (21) | 99.80% / 99.75% (21) | 99.80% / 99.76% (21) | 99.80% / 99.75% (21) | 99.80% / 99.75% (21) | 99.80% / 99.76% (21) |
+| Mutants caught, all / control | >= 85% / 70% | 29 of 30 / 20 of 20 (21) | 29 of 30 / 20 of 20 (21) | 29 of 30 / 20 of 20 (21) | 29 of 30 / 20 of 20 (21) | 29 of 30 / 20 of 20 (21) | 29 of 30 / 20 of 20 (21) |
+| Power on the workload run |  | 55.3 mW (21) | 56.6 mW (21) | 56.6 mW (21) | 63.0 mW (21) | 56.6 mW (21) | 56.6 mW (21) |
+| ECO changed instances | <= 1% of the start (functional) | 451 of 56,482, 0.80% (21) | 451 of 56,482, 0.80% (21) | 434 of 56,632, 0.77% (21) | 507 of 56,484, 0.90% (21) | 451 of 56,523, 0.80% (21) | 434 of 56,667, 0.77% (21) |
+| Sign-off | SIGNOFF PASS | PASS (21) | PASS (21) | PASS (21) | PASS (21) | PASS (21) | PASS (21) |
 
-SRAM timing rests on typical-only views derated by 10%, and both IR rows
-are upper bounds on the SRAM side. The second feeds the rails only where the
+SRAM timing rests on typical-only views whose delays and setup and hold
+checks are derated by 10%, and both IR rows are upper bounds on the SRAM
+side. The second feeds the rails only where the
 chip must land (*Bosham-BAS integration notes*, section Power).
 
 ## Status
 
-The table's figures are those of release 3.1, commit `4dbbf78`, whose
-release run signed off the six configurations with SIGNOFF PASS from a
-clean checkout in 1 h 20 min 54 s (run 19); the five earlier layouts are
-release 3.0's byte for byte. Closed are revision 1 of D1 and its hand-off
-views (runs 18 and 19), revision 1 of the 850 MHz revision (runs 16 and
-17), and D1's clock arrival, within 5 ps of 1.x's since release 2.1 (run
-14).
+The table gives release 3.2, commit `f4384ae`. Its six layouts are
+revisions 2 and 3, each a functional ECO of its layout of release 3.1 that
+carries standard delimiters and the SRAM check derate (run 20), signed off
+from a clean checkout with `--record` (run 21). The earlier ECOs' scripts
+and patches are all still in use, since each start is built by its own
+rules. Closed are the delimiter CRC bit order and MPDU Length layout, which
+revisions 0 and 1 read wrongly, and the SRAM setup and hold checks, which
+were 50 ps where 55 ps was meant; every layout meets its period under the
+derated checks.
 
 Open, in full in *Bosham-BAS status and open items*:
 
+- Release 3.2 has no sign-off run with `--release`: sign-off refuses it
+  together with `--record`, and the whole sign-off with `--record` (run 21)
+  is the release's sign-off.
 - A teardown naming another pair than the session's own can bring stale
-  acknowledgements back in revision 1.
-- At the chip's landing the 1 GHz revision drops 2.54% on VDD (run 10), and
-  D1 drops 1.2557% at the 1 GHz workload's power (limit 1.25%, run 14).
+  acknowledgements back in revisions 1 and 3.
+- At the chip's landing the 1 GHz revision dropped 2.54% on VDD (run 10,
+  release 3.1's layout; not repeated on revision 2), and D1 drops 1.2557%
+  at the 1 GHz workload's power (limit 1.25%, run 14).
 - SRAM views are estimates, one mutant survives, and DRC and LVS treat the
   SRAMs as black boxes.
 
@@ -90,7 +103,9 @@ layout from a clean checkout, signs off the six configurations two side by
 side, and runs the project's own checks. Layout targets: `make synth`,
 `place`, `cts`, `route`, `hold`, `finish` (the base), `eco` and `eco-1ghz`,
 `finish-d1` (any layout target takes `DERIVATIVE=d1`), `feco` (revision 1;
-`feco DERIVATIVE=d1` for revision 1 of D1) and `handoff`. *Bosham-BAS status and open items* lists the rest.
+`feco DERIVATIVE=d1` for revision 1 of D1), `mend` (release 3.2's six layouts;
+`feco MEND=START` builds one) and `handoff`. *Bosham-BAS status and open
+items* lists the rest.
 
 ## Tools
 
