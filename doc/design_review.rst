@@ -36,9 +36,9 @@ Murphi models are described in *Bosham-BAS protocol models*.
      - Eight sessions in one bank with back-to-back 9-word MPDUs offer 0.89
        records a cycle against 0.33; the frame ends near cycle 110.
      - serious
-     - The 64-cycle bound holds without contention (no bank offered more than
-       one record every three cycles); the contention case is back-pressured,
-       specified and measured. Merging records was not taken, since an
+     - The 64-cycle bound holds without contention (when the last MPDU ends,
+       no lane has more than that MPDU's record still to retire); the
+       contention case is back-pressured, specified and measured. Merging records was not taken, since an
        update sets one bit.
      - Bench ``latency`` (eight in one bank ending together, two per bank);
        bench ``contention`` prints its own figure.

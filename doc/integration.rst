@@ -1048,13 +1048,13 @@ What the chip sees
 
 The lanes read the A-MPDU delimiter of IEEE Std 802.11-2020 (*Bosham-BAS
 interface*, section A-MPDU subframe). The receive front end must send the
-delimiters as it receives them from the air. Revisions 0 and 1 refused
-nearly every standard delimiter and cut every MPDU, so a chip that used
-them acknowledged no MPDU of a standard A-MPDU. ``ID`` bits 15:8 read 2 on
+delimiters as it receives them from the air. ``ID`` bits 15:8 read 2 on
 the base, the 850 MHz and 1 GHz revisions and D1, and 3 on the two
-revisions that check a setup. A driver reads ``ID`` once at start-up, and
-where bit 0 of the revision is set it reads ``SESSION_CMD`` after each
-setup (*Bosham-BAS interface*, section Commands).
+revisions that check a setup; what each revision does is in the revision
+table of *Bosham-BAS interface*, section Registers. A driver reads ``ID``
+once at start-up, and where bit 0 of the revision is set it reads
+``SESSION_CMD`` after each setup (*Bosham-BAS interface*, section
+Commands).
 
 Timing
 ~~~~~~

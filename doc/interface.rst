@@ -565,15 +565,13 @@ and bit 1 where the lanes read the delimiter of section A-MPDU subframe.
    * - 0
      - the same layouts in releases 1.0 to 3.1
      - no
-     - CRC compared with c7 in bit 23, length read as bits 15:2
+     - CRC compared with c7 in bit 23, so nearly every standard delimiter
+       is refused; length read as bits 15:2, about four times its value; no
+       MPDU of a standard A-MPDU is acknowledged
    * - 1
      - revision 1 of the 850 MHz revision and of D1, releases 3.0 and 3.1
      - yes
      - as revision 0
-
-Revisions 0 and 1 refuse nearly every standard delimiter, and read an
-MPDU's length as about four times its value, so they acknowledge no MPDU of
-a standard A-MPDU.
 
 Commands
 ~~~~~~~~
@@ -675,7 +673,9 @@ Where requests meet
        PPDU has retired, and records of the next PPDU wait until every row of
        the current PPDU has been read.
    * - A register access and ``core_rst_n``
-     - The access waits for the core to be ready and then runs once.
+     - The access waits for the core to be ready and then runs once. An
+       access whose ``reg_ack`` rises within four ``reg_clk`` cycles after
+       the fall ran before the reset and is lost with the core state.
    * - A register access and ``reg_rst_n``
      - The core finishes any command that it has started; the acknowledge is
        lost and the host, reset too, starts afresh.

@@ -196,8 +196,7 @@ These were settled while writing the models, where the specification left a
 choice.
 
 - A station appears on at most one lane of a PPDU, so a session's records in
-  one PPDU come from one lane queue. *Bosham-BAS interface* says this of
-  lanes only.
+  one PPDU come from one lane queue.
 - A session's records of PPDU N all reach the bank before any of N+1, even
   when the station moved to another lane and its N+1 records arrived first.
   This is the order that "arrival order" means across PPDUs.

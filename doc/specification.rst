@@ -240,9 +240,9 @@ Latency of the block-ack frame
 
 We count from the clock edge that accepts the final beat of the PPDU's last
 MPDU to the edge that accepts ``ba_tlast``, with ``ba_tready`` held high and no
-register access. Without contention no bank is offered more than one record
-every three cycles, so when the last MPDU ends each lane has at most its own
-last record still to retire.
+register access. Without contention (*Bosham-BAS interface*, Latency and
+throughput), each lane has at most its last MPDU's record still to retire when
+that MPDU ends.
 
 At eight stations with one 256-bit bitmap each the frame is 18 + 8 x 36 = 306
 bytes, 39 beats. The hardest arrangement puts all eight sessions in one bank
@@ -1080,50 +1080,36 @@ DEF. The 10 macros and the 786 clock-tree cells are unchanged.
 Release 3.2
 -----------
 
-Release 3.2 mends two faults in every layout that the project releases: the
-base, the 850 MHz revision and its revision 1, the 1 GHz revision, D1 and
-its revision 1. Each is mended by a functional ECO on its signed-off routed
+Release 3.2 replaces every layout that the project releases: the base, the
+850 MHz revision and its revision 1, the 1 GHz revision, D1 and its
+revision 1. Each new layout is a functional ECO on its signed-off routed
 layout, so the frozen RTL, floorplan, pins, grid and clock tree stay as they
 are. The base, the 850 MHz and 1 GHz revisions and D1 become revision 2, and
-the two revisions 1 become revision 3. ``ID`` bits 15:8 read the revision
-(*Bosham-BAS interface*, section Registers).
+the two revisions 1 become revision 3. ``ID`` bits 15:8 read the revision,
+and what each revision does is in the revision table of *Bosham-BAS
+interface*, section Registers.
 
 Standard delimiters
 ~~~~~~~~~~~~~~~~~~~
 
-The lanes of releases 1.0 to 3.1 compared the delimiter's CRC byte with c7
-in bit 7, where IEEE Std 802.11-2020 (section 19.3.9.4.4, CRC calculation
-for HT-SIG) sends c7 first, in B16. They also read the MPDU Length as bits
-15:2 in one field, where the standard's A-MPDU format (section 9.7.1) puts
-its two high-order bits in B2-B3 and its low twelve bits in B4-B15. Nearly
-every standard delimiter was refused, and every MPDU was cut at about four
-times its length, so no MPDU of a standard A-MPDU was acknowledged. The
-reference model, the unit benches and the bench built delimiters the same
-way, so every test agreed with the lane.
-
-Revisions 2 and 3 compare the CRC byte bit-reversed and take the length as
-``{b[3:2], b[15:4]}``. The zero-length test covers the same bits in either
-layout and is unchanged. The model, the unit benches of the lane and the
-user list, and the model's self-test follow the standard, and the bench's
-delimiter cases send the standard's words as typed-in constants (null
-delimiter 0x4E140000, EOF padding 0x4E790001, 48 bytes 0x4E660300 and
-4,100 bytes 0x4E350044). On the released RTL those cases fail on the CRC
-and on the length, 16 failures on each of revisions 0 and 1, and both
-mended revisions pass them (``tests/mend/run_failing_case.sh``).
+Revisions 2 and 3 read the delimiter of *Bosham-BAS interface*, section
+A-MPDU subframe, after IEEE Std 802.11-2020, sections 9.7.1 and
+19.3.9.4.4: the CRC byte is compared with c7 in B16, and the MPDU Length is
+``{b[3:2], b[15:4]}``. The reference model, its self-test and the unit
+benches of the lane and the user list follow the standard, and the bench's
+``delimiters`` case sends the standard's words as constants.
 
 SRAM setup and hold
 ~~~~~~~~~~~~~~~~~~~
 
 The SRAMs have typical views only, so their timing is derated by 10% in
-place of the cells' 5% (section Floorplan). The mode files of releases 1.0
-to 3.1 derated the macros' delays (``-cell_delay``) but not their setup and
-hold checks, so every path into the ten SRAMs was timed against a 50 ps
-check where 55 ps was meant. Both mode files now derate the checks too
-(``-cell_check``, early and late 1.10). The layouts of releases 1.0 to 3.1
-are built from a copy of the constraints as at netlist freeze
-(``constraints/freeze``), which the ECO's starts and the reference
-syntheses read. Every mended layout is repaired and signed off under the
-derated checks.
+place of the cells' 5% (section Memories): both mode files derate the
+macros' delays (``-cell_delay``) and their setup and hold checks
+(``-cell_check``), early and late by 1.10. The ECO's starts, the layouts
+of releases 1.0 to 3.1, and the reference syntheses are built from a copy
+of the constraints as at netlist freeze (``constraints/freeze``), which
+derates the delays alone. Every mended layout is repaired and signed off
+under the derated checks.
 
 Making the change
 ~~~~~~~~~~~~~~~~~

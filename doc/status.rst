@@ -248,50 +248,60 @@ Open items
   final differ at exactly the 657 listed points) and on the equivalence of the
   final netlist with the reference, not on the words. The idle values assume
   that the assembler's ``wait_valid`` follows the banks' ``rd_valid``, which
-  holds in the released block, and only help pair the nets. - **Release 3.2's
-  edit rests on the permuted bits.** The comparison finds the edit as the
-  start's own logic reading the delimiter's register bits in another order
-  (``eco/mend/permute.txt``). The delimiter check is met too seldom on random
-  words to show its change, so its eight points are named and rewired by their
-  structure. The edit rests on the formal points check (369 points on every
-  layout) and on the equivalence of each final netlist with its reference
-  netlist, not on the words (run 20). - **Not repeated on release 3.2's
-  layouts.** The drop at the chip's landing every 43.2 um on the 1.x layouts
-  (run 10), the drops of D1 and its revision 1 at twice the pitch and at the 1
-  GHz workload (runs 14 and 18), the 1 GHz census and the drop estimate were
-  not run again on the mended layouts. Sign-off's own drop analysis ran on
-  each (run 21). - **Revisions 1 and 3 rely on the teardown naming the right
-  pair.** A teardown that names another pair clears the session's valid state
-  but leaves its own pair's byte pointing at it. That pair's frames then carry
-  an entry built from the cleared window row, and a later setup of the same
-  number on another pair is accepted, so stale acknowledgements can return. A
-  teardown of session 255 naming the owner's pair clears that pair's byte even
-  when it holds another session, as specified. Both were found while the tests
-  were written, and both are left to software (*Bosham-BAS interface*, section
-  Commands). - **The functional ECO's start check.** The functional ECO's
-  rules tell the starts apart by the stage stamp beside them (the derivative's
-  name, the stage script and, for release 3.2's starts, the stage's settings
-  file), not by their content. Revision 1's rules name no settings file, so
-  they would take the 1 GHz revision's ECO folder as an 850 MHz start, since
-  both come from one script. The global-route trial of the touched nets
-  reports overflow and their length by layer, not the capacity left in each
-  channel (run 18). - **Bench patches of release 3.0.** The unit-bench patches
-  go beyond the ``ID`` and ``SESSION_CMD`` values: the command engine's bench
-  answers the new check ports with a responder and gains monitors, and the
-  map's bench follows the teardown rule. Each patch gives its reasons at its
-  head. The released race cases of the ``commands`` run now tear session 5
-  down first, so that the racing setup is accepted and stays a command that
-  changes the frame (*Bosham-BAS design review*, row F2). - **D1 at the 1 GHz
-  workload.** D1 has no 1 GHz revision, but its grid drops 1.2557% on VDD and
-  1.2317% on VSS at the landing at that workload's power, just over the 1.25%
-  on VDD (run 14). Revision 1 of D1 drops 1.2556% / 1.2316% there (run 18).
-  Revisions 2 and 3 of D1 were not analysed at that workload. Two grids that
-  cut M8 back from the clock trunk (to bring D1's arrival back at its cause)
-  raised that figure and were not taken. - **D1's drop estimate.** ``make
-  ir-estimate`` reads well under sign-off on D1's grid. Most of the gap is
-  where the SRAM current enters the grid and the resistance of M8 and M9, but
-  about 1.2 mV on VDD is untraced, and the error varies from grid to grid, so
-  two choices of run 12 could have been ranked the other way (run 14).
+  holds in the released block, and only help pair the nets.
+
+- **Release 3.2's edit rests on the permuted bits.** The comparison finds the
+  edit as the start's own logic reading the delimiter's register bits in
+  another order (``eco/mend/permute.txt``). The delimiter check is met too
+  seldom on random words to show its change, so its eight points are named and
+  rewired by their structure. The edit rests on the formal points check (369
+  points on every layout) and on the equivalence of each final netlist with
+  its reference netlist, not on the words (run 20).
+
+- **Not repeated on release 3.2's layouts.** The drop at the chip's landing
+  every 43.2 um on the 1.x layouts (run 10), the drops of D1 and its revision
+  1 at twice the pitch and at the 1 GHz workload (runs 14 and 18), the 1 GHz
+  census and the drop estimate were not run again on the mended layouts.
+  Sign-off's own drop analysis ran on each (run 21).
+
+- **Revisions 1 and 3 rely on the teardown naming the right pair.** A teardown
+  that names another pair clears the session's valid state but leaves its own
+  pair's byte pointing at it. That pair's frames then carry an entry built
+  from the cleared window row, and a later setup of the same number on another
+  pair is accepted, so stale acknowledgements can return. A teardown of
+  session 255 naming the owner's pair clears that pair's byte even when it
+  holds another session, as specified. Both were found while the tests were
+  written, and both are left to software (*Bosham-BAS interface*, section
+  Commands).
+
+- **The functional ECO's start check.** The functional ECO's rules tell the
+  starts apart by the stage stamp beside them (the derivative's name, the
+  stage script and, for release 3.2's starts, the stage's settings file), not
+  by their content. Revision 1's rules name no settings file, so they would
+  take the 1 GHz revision's ECO folder as an 850 MHz start, since both come
+  from one script. The global-route trial of the touched nets reports overflow
+  and their length by layer, not the capacity left in each channel (run 18).
+
+- **Bench patches of release 3.0.** The unit-bench patches go beyond the
+  ``ID`` and ``SESSION_CMD`` values: the command engine's bench answers the
+  new check ports with a responder and gains monitors, and the map's bench
+  follows the teardown rule. Each patch gives its reasons at its head. The
+  released race cases of the ``commands`` run now tear session 5 down first,
+  so that the racing setup is accepted and stays a command that changes the
+  frame (*Bosham-BAS design review*, row F2).
+
+- **D1 at the 1 GHz workload.** D1 has no 1 GHz revision, but its grid drops
+  1.2557% on VDD and 1.2317% on VSS at the landing at that workload's power,
+  just over the 1.25% on VDD (run 14). Revision 1 of D1 drops 1.2556% /
+  1.2316% there (run 18). Revisions 2 and 3 of D1 were not analysed at that
+  workload. Two grids that cut M8 back from the clock trunk (to bring D1's
+  arrival back at its cause) raised that figure and were not taken.
+
+- **D1's drop estimate.** ``make ir-estimate`` reads well under sign-off on
+  D1's grid. Most of the gap is where the SRAM current enters the grid and the
+  resistance of M8 and M9, but about 1.2 mV on VDD is untraced, and the error
+  varies from grid to grid, so two choices of run 12 could have been ranked
+  the other way (run 14).
 
 - **SRAM views are estimates.** Timing through the SRAMs rests on their
   typical-only views derated by 10%. At 1 GHz the worst setup path is the SRAM
@@ -299,45 +309,56 @@ Open items
   specified figures (17.4 mW for the ten) to what the placeholder views
   charge, 2.34 mW a macro at 820 MHz and 2.83 mW at 1 GHz whatever its size,
   so the SRAMs count 40.9, 41.7 and 45.7 mW in the three revisions and every
-  IR figure is an upper bound on the SRAM side (run 10). - **IR drop at the
-  chip's landing.** Sign-off feeds the supply over the whole length of the M9
-  pins. The chip must land on them every 43.2 um (*Bosham-BAS integration
-  notes*, section Power), and there the drop is 2.20% / 2.10% in the base,
-  2.26% / 2.16% at 850 MHz and 2.54% / 2.43% at 1 GHz (VDD / VSS, run 10, on
-  the layouts of release 1.1, which release 3.2's change in 451 to 507 cells).
-  The 1 GHz revision is 0.04% over the 2.5% on VDD before the chip's own grid,
-  and leaves the chip 0.07% on VSS. The base leaves the chip 0.30% / 0.40% and
-  the 850 MHz revision 0.24% / 0.34%. The worst point is on the M4 supply pins
-  of bank 1's 64x28 window SRAM: about a third of the drop lies along those
-  pins, and the rest in the M5 to M8 straps from the landings. The grid is
-  frozen, so no layout changes for it. At twice the landing pitch every
-  revision is over (2.94% to 3.76%). Derivative D1 picks the SRAM pins up at
-  more points and adds M5 to M8 over and beside the SRAMs, and drops 1.11% /
-  1.09% at the landing at 850 MHz (run 14). - **Release 1.0's run record.**
-  The run-time list below gives release 1.0's release run as 35 min 46 s from
-  a clean checkout of ``d874041``, while the releases table names ``c3d5cf3``
-  as release 1.0 and the message of commit ``d874041``, which records that
-  release, gives 1 h 12 min. The run's own log is not in the repository, so
-  the two are not reconciled here (``d874041`` changes only the README after
-  ``c3d5cf3``). - **One mutant survives**: a part-select bounds compare in a
-  lane's TID compare that is true for every input. The tool's proof timed out
-  on it, so it counts as a survivor; the bars pass in all three configurations
-  (run 09). - **Hold buffers.** Hold repair still adds 2,440 buffers (2,480 in
-  D1, the extra 40 from its repair at 850 MHz on the routed wires, run 14).
-  Shift hops take 422 of them since the chains follow the clock tree (run 06).
-  Most of the rest serve the lane and user-list inputs, whose capture
-  registers sit behind their unit's clock gate, about 24 ps after the mean
-  arrival that the port budgets count from, and the SRAM inputs, whose hold
-  check is 55 ps after the 10% derate. - **Margins at the limit.** The
-  ten-lane latency run reaches exactly 64 cycles (``tests/run_lanes10.sh``),
-  and the assembler sustains exactly the read rate that 12-byte entries need.
-  - **Scan enable.** ``scan_en`` has no arc in the Liberty views, because both
+  IR figure is an upper bound on the SRAM side (run 10).
+
+- **IR drop at the chip's landing.** Sign-off feeds the supply over the whole
+  length of the M9 pins. The chip must land on them every 43.2 um (*Bosham-BAS
+  integration notes*, section Power), and there the drop is 2.20% / 2.10% in
+  the base, 2.26% / 2.16% at 850 MHz and 2.54% / 2.43% at 1 GHz (VDD / VSS,
+  run 10, on the layouts of release 1.1, which release 3.2's change in 451 to
+  507 cells). The 1 GHz revision is 0.04% over the 2.5% on VDD before the
+  chip's own grid, and leaves the chip 0.07% on VSS. The base leaves the chip
+  0.30% / 0.40% and the 850 MHz revision 0.24% / 0.34%. The worst point is on
+  the M4 supply pins of bank 1's 64x28 window SRAM: about a third of the drop
+  lies along those pins, and the rest in the M5 to M8 straps from the
+  landings. The grid is frozen, so no layout changes for it. At twice the
+  landing pitch every revision is over (2.94% to 3.76%). Derivative D1 picks
+  the SRAM pins up at more points and adds M5 to M8 over and beside the SRAMs,
+  and drops 1.11% / 1.09% at the landing at 850 MHz (run 14).
+
+- **Release 1.0's run record.** The run-time list below gives release 1.0's
+  release run as 35 min 46 s from a clean checkout of ``d874041``, while the
+  releases table names ``c3d5cf3`` as release 1.0 and the message of commit
+  ``d874041``, which records that release, gives 1 h 12 min. The run's own log
+  is not in the repository, so the two are not reconciled here (``d874041``
+  changes only the README after ``c3d5cf3``).
+
+- **One mutant survives**: a part-select bounds compare in a lane's TID
+  compare that is true for every input. The tool's proof timed out on it, so
+  it counts as a survivor; the bars pass in all three configurations (run 09).
+
+- **Hold buffers.** Hold repair still adds 2,440 buffers (2,480 in D1, the
+  extra 40 from its repair at 850 MHz on the routed wires, run 14). Shift hops
+  take 422 of them since the chains follow the clock tree (run 06). Most of
+  the rest serve the lane and user-list inputs, whose capture registers sit
+  behind their unit's clock gate, about 24 ps after the mean arrival that the
+  port budgets count from, and the SRAM inputs, whose hold check is 55 ps
+  after the 10% derate.
+
+- **Margins at the limit.** The ten-lane latency run reaches exactly 64 cycles
+  (``tests/run_lanes10.sh``), and the assembler sustains exactly the read rate
+  that 12-byte entries need.
+
+- **Scan enable.** ``scan_en`` has no arc in the Liberty views, because both
   mode constraints hold it constant; *Bosham-BAS integration notes* says what
-  the chip must hold it to. - **DRC and LVS coverage.** DRC ran on the windows
-  that the tool chooses for a die of this size, and the SRAMs are black boxes
-  in DRC and LVS. - **Uncovered lines.** ``rtl/bas_lane_rx.sv`` marks an MPDU
-  as cut when a beat inside it has bytes missing; the bench never sends such a
-  beat, since the interface allows a short beat only with ``tlast`` (run 05).
+  the chip must hold it to.
+
+- **DRC and LVS coverage.** DRC ran on the windows that the tool chooses for a
+  die of this size, and the SRAMs are black boxes in DRC and LVS.
+
+- **Uncovered lines.** ``rtl/bas_lane_rx.sv`` marks an MPDU as cut when a beat
+  inside it has bytes missing; the bench never sends such a beat, since the
+  interface allows a short beat only with ``tlast`` (run 05).
 
 Releases
 --------

@@ -9,6 +9,35 @@ with the scripts of ``f4384ae``, in one build folder beside the starts. The
 layouts were signed off in the release run of 3.2, run 21, which rebuilt
 them byte for byte from a clean checkout.
 
+What was mended
+---------------
+
+The lanes of releases 1.0 to 3.1 (revisions 0 and 1) compared the
+delimiter's CRC byte with c7 in bit 7, where IEEE Std 802.11-2020 (section
+19.3.9.4.4, CRC calculation for HT-SIG) sends c7 first, in B16. They also
+read the MPDU Length as bits 15:2 in one field, where the standard's A-MPDU
+format (section 9.7.1) puts its two high-order bits in B2-B3 and its low
+twelve bits in B4-B15. Nearly every standard delimiter was refused, and
+every MPDU was cut at about four times its length, so no MPDU of a standard
+A-MPDU was acknowledged. The reference model, the unit benches and the
+bench built delimiters the same way, so every test agreed with the lane.
+
+Revisions 2 and 3 compare the CRC byte bit-reversed and take the length as
+``{b[3:2], b[15:4]}``. The model, the model's self-test and the unit
+benches of the lane and the user list were patched to follow the standard,
+and the bench's delimiter cases send the standard's words as typed-in
+constants (null delimiter 0x4E140000, EOF padding 0x4E790001, 48 bytes
+0x4E660300 and 4,100 bytes 0x4E350044). On the released RTL those cases
+fail on the CRC and on the length, 16 failures on each of revisions 0 and
+1, and both mended revisions pass them (``tests/mend/run_failing_case.sh``,
+a CI step).
+
+The mode files of releases 1.0 to 3.1 derated the SRAMs' delays
+(``-cell_delay``) but not their setup and hold checks, so every path into
+the ten SRAMs was timed against a 50 ps check where 55 ps was meant. Both
+mode files now derate the checks too (``-cell_check``, early and late
+1.10).
+
 The starts
 ----------
 

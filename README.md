@@ -17,8 +17,8 @@ functional ECO: the lanes read the A-MPDU delimiter as IEEE Std 802.11-2020
 defines it, and the SRAMs' setup and hold checks are derated by 10% as their
 delays are. The mended base, 850 MHz and 1 GHz revisions and D1 are
 revision 2 and read 2 in `ID` bits 15:8; the mended revisions 1 are
-revision 3 and read 3. Releases up to 3.1 (revisions 0 and 1) refuse
-standard delimiters.
+revision 3 and read 3. What each revision does is in the revision table of
+*Bosham-BAS interface*, section Registers.
 
 ![Routed block](doc/images/routed_block.png)
 
@@ -54,7 +54,8 @@ on the same databases. Every column is release 3.2's layout, which reads 2
 | Lines / branches covered | >= 90% | 99.80% / 99.75% (21) | 99.80% / 99.75% (21) | 99.80% / 99.76% (21) | 99.80% / 99.75% (21) | 99.80% / 99.75% (21) | 99.80% / 99.76% (21) |
 | Mutants caught, all / control | >= 85% / 70% | 29 of 30 / 20 of 20 (21) | 29 of 30 / 20 of 20 (21) | 29 of 30 / 20 of 20 (21) | 29 of 30 / 20 of 20 (21) | 29 of 30 / 20 of 20 (21) | 29 of 30 / 20 of 20 (21) |
 | Power on the workload run |  | 55.3 mW (21) | 56.6 mW (21) | 56.6 mW (21) | 63.0 mW (21) | 56.6 mW (21) | 56.6 mW (21) |
-| ECO changed instances | <= 1% of the start (functional) | 451 of 56,482, 0.80% (21) | 451 of 56,482, 0.80% (21) | 434 of 56,632, 0.77% (21) | 507 of 56,484, 0.90% (21) | 451 of 56,523, 0.80% (21) | 434 of 56,667, 0.77% (21) |
+| Timing ECO changed instances | <= 3% of the routed base's 56,482 | none; the base is the timing ECOs' start | 0 (09) | 0 (09), the 850 MHz revision's | 907, 1.61% (09) | none; D1 repairs to 850 MHz in its own routing (12) | none; D1 repairs to 850 MHz in its own routing (12) |
+| Functional ECO changed instances | <= 1% of the start | 451 of 56,482, 0.80% (21) | 451 of 56,482, 0.80% (21) | 434 of 56,632, 0.77% (21) | 507 of 56,484, 0.90% (21) | 451 of 56,523, 0.80% (21) | 434 of 56,667, 0.77% (21) |
 | Sign-off | SIGNOFF PASS | PASS (21) | PASS (21) | PASS (21) | PASS (21) | PASS (21) | PASS (21) |
 
 SRAM timing rests on typical-only views whose delays and setup and hold
@@ -69,10 +70,7 @@ revisions 2 and 3, each a functional ECO of its layout of release 3.1 that
 carries standard delimiters and the SRAM check derate (run 20), signed off
 from a clean checkout with `--record` (run 21). The earlier ECOs' scripts
 and patches are all still in use, since each start is built by its own
-rules. Closed are the delimiter CRC bit order and MPDU Length layout, which
-revisions 0 and 1 read wrongly, and the SRAM setup and hold checks, which
-were 50 ps where 55 ps was meant; every layout meets its period under the
-derated checks.
+rules. Every layout meets its period under the derated SRAM checks.
 
 Open, in full in *Bosham-BAS status and open items*:
 
